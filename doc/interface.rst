@@ -1,0 +1,838 @@
+
+Interface specification
+=======================
+
+The RXE receive engine takes whole messages from the receive transport block,
+writes their payload to host memory and writes a 64 B completion for each
+message once the host has acknowledged every write of that message. This
+document specifies what is seen at the ports of ``rxe_top`` and of the
+hardened slice ``rxe_slice``, and the registers. The testbench and the
+reference model are written from it.
+
+All core-domain ports are sampled and driven on the rising edge of
+``core_clk`` (1.0 GHz). The register port runs on ``cfg_clk`` (200 MHz),
+asynchronous to ``core_clk``.
+
+Queues
+------
+
+The engine serves ``8 * QUEUES_PER_SLICE`` queues (64 in this build). Queue
+``q`` belongs to slice ``q[2:0]``
+and is local queue ``q[7:3]`` of that slice. Each slice implements
+``QUEUES_PER_SLICE`` local queues (8 in this build), so queue ``q`` exists
+when ``q[7:3] < QUEUES_PER_SLICE``. A queue that does not exist behaves as a
+disabled queue.
+
+Per queue, each slice owns ``floor(256 / QUEUES_PER_SLICE)`` staging rows of
+32 B and ``floor(128 / QUEUES_PER_SLICE)`` scatter-entry cache slots (32 and
+16 in this build). The cache slots are the queue's cache share.
+
+Top ports
+---------
+
+Packet ingress
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``pkt_valid``
+     - in
+     - 1
+     - A beat is offered
+   * - ``pkt_ready``
+     - out
+     - 1
+     - The engine takes the beat in this cycle when ``pkt_valid`` is high
+   * - ``pkt_data``
+     - in
+     - 512
+     - Message bytes; byte ``i`` of the beat is ``pkt_data[8*i+7:8*i]``
+   * - ``pkt_queue``
+     - in
+     - 8
+     - Queue number; valid on every beat, used on the first beat
+   * - ``pkt_length``
+     - in
+     - 16
+     - Message length in bytes (0 to 65,535); used on the first beat
+   * - ``pkt_first``
+     - in
+     - 1
+     - First beat of a message
+   * - ``pkt_last``
+     - in
+     - 1
+     - Last beat of a message
+
+Beat ``k`` of a message (``k`` from 0) carries message bytes ``64k`` to
+``64k+63``. A message has ``max(1, ceil(length / 64))`` beats. Bytes of the
+final beat beyond the length are ignored. Messages never interleave, and beats
+of one message may have idle cycles between them.
+
+The dispatcher samples the queue's enable bit on the first beat and keeps
+that decision for the whole message. A message for a disabled or absent queue
+is taken at full rate and dropped, and ``DROPPED_MESSAGES`` counts it.
+
+Framing rules, applied at the dispatcher:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A first beat while a message is open
+     - The open message is closed with status framing. The first beat starts a
+       new message. ``pkt_ready`` is low for one cycle.
+   * - A last beat before beat ``max(1, ceil(length / 64)) - 1``
+     - The message is closed with status framing. The beat's bytes are not
+       written.
+   * - Beat ``max(1, ceil(length / 64)) - 1`` without ``pkt_last``
+     - The message is closed with status framing at this beat, whose bytes are
+       not written. Later beats without ``pkt_first`` are stray.
+   * - A beat without ``pkt_first`` while no message is open
+     - The beat is stray. It is taken and dropped, and ``STRAY_BEATS`` counts
+       it.
+
+A message closed with status framing completes like any other message: its
+writes issued so far are completed, an open scatter burst is finished with
+zero-strobe beats, and its completion carries status 4. The AXI write channel
+is never left inside a burst.
+
+``pkt_ready`` is low while ``core_rst_n`` is asserted and for at least three
+cycles after it is released. Otherwise it is low only while the beat held at
+the dispatcher waits for a credit of its slice (see `Flow control`_), or in
+the extra cycle of a framing close.
+
+Scatter fill
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``fill_valid``
+     - in
+     - 1
+     - A scatter entry is offered
+   * - ``fill_ready``
+     - out
+     - 1
+     - The entry is taken in this cycle when ``fill_valid`` is high
+   * - ``fill_data``
+     - in
+     - 128
+     - Scatter entry: ``[63:0]`` host address, ``[95:64]`` length in bytes,
+       ``[127:96]`` reserved (written as 0)
+   * - ``fill_queue``
+     - in
+     - 8
+     - Queue number
+   * - ``fill_last``
+     - in
+     - 1
+     - Last entry of a receive descriptor
+   * - ``fill_free_valid``
+     - out
+     - 1
+     - Freed cache slots are reported in this cycle
+   * - ``fill_free_queue``
+     - out
+     - 8
+     - Queue whose slots were freed
+   * - ``fill_free_count``
+     - out
+     - 6
+     - Number of slots freed (1 to 32)
+
+A receive descriptor is one to four consecutive entries of one queue, the
+last of which has ``fill_last`` set. An entry of length 0 is legal and takes
+no bytes. A descriptor is posted, and can be used by a message, only once its
+``fill_last`` entry is in the cache, so a message never starts on a partly
+loaded descriptor. A fifth entry without ``fill_last`` closes the descriptor
+as if it had been set on the fourth, and the fifth starts a new one.
+
+The fetcher must keep at most one cache share of unreturned entries per queue
+in the engine. Every cache slot that the engine frees is returned
+on ``fill_free_*``, at most one report per cycle, and a report may cover
+several slots of one queue. A slot is freed when the message that used its
+descriptor has taken its last scatter byte or has completed, and every entry
+of a descriptor is freed together, used or not.
+
+An entry for a queue whose share is full is taken and dropped, so the fill
+port never waits on one queue. The rest of its descriptor goes with it: the
+entries of that descriptor already in the cache, and its later entries up to
+and including the one with ``fill_last``, are dropped as well. Every dropped
+entry counts in ``FILL_DROPS`` and is reported on ``fill_free_*`` as if its
+slot had been taken and freed, so the fetcher's count stays right. An entry
+for an absent queue is dropped at the top, and neither counted nor reported.
+``fill_ready`` is low only while the entry held at the dispatcher waits for a
+credit of its slice, and during reset.
+
+Each message whose length exceeds the queue's split point takes the next
+posted descriptor of its queue. The bytes past the split point fill the
+descriptor's entries in order. If no descriptor is posted when the message's
+first beat reaches the slice, the message completes with status "no buffer"
+and its scatter bytes are discarded. If the bytes past the split point exceed
+the descriptor's total length, the entries are filled, the rest is discarded,
+and the status is "length overflow". A message of 32 B or less, or one whose
+length is at most the split point, takes no descriptor.
+
+AXI4 write
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``axi_awvalid``, ``axi_awready``
+     - out, in
+     - 1, 1
+     - Write address handshake
+   * - ``axi_awid``
+     - out
+     - 7
+     - ``{slice, local queue[3:0]}``
+   * - ``axi_awaddr``
+     - out
+     - 64
+     - Byte address of the first byte of the burst
+   * - ``axi_awlen``
+     - out
+     - 8
+     - Beats minus one (0 to 7)
+   * - ``axi_awsize``
+     - out
+     - 3
+     - Always 6 (64 B)
+   * - ``axi_awburst``
+     - out
+     - 2
+     - Always 1 (INCR)
+   * - ``axi_awcache``
+     - out
+     - 4
+     - Always 4'b0010
+   * - ``axi_awprot``
+     - out
+     - 3
+     - Always 3'b000
+   * - ``axi_wvalid``, ``axi_wready``
+     - out, in
+     - 1, 1
+     - Write data handshake
+   * - ``axi_wdata``
+     - out
+     - 512
+     - Byte lane ``i`` is ``axi_wdata[8*i+7:8*i]``, for address ``i`` modulo 64
+   * - ``axi_wstrb``
+     - out
+     - 64
+     - A contiguous run of lanes, or none (zero-strobe beat)
+   * - ``axi_wlast``
+     - out
+     - 1
+     - Last beat of the burst
+   * - ``axi_bvalid``, ``axi_bready``
+     - in, out
+     - 1, 1
+     - Write response handshake; ``axi_bready`` is high except in reset
+   * - ``axi_bid``
+     - in
+     - 7
+     - ID of the response
+   * - ``axi_bresp``
+     - in
+     - 2
+     - 0 OKAY; any other value is a write error
+
+The engine issues three kinds of write:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Address
+     - Beats
+     - Strobes
+   * - Completion
+     - ``RING_BASE + 64 * slot``
+     - 1
+     - All 64 lanes
+   * - Inline
+     - ``INLINE_BASE + 256 * slot + 64 * i``, ``i`` from 0 to 3
+     - 1 each
+     - Lanes of the inline bytes of that 64 B piece
+   * - Scatter
+     - Entry address plus the bytes already written to the entry
+     - 1 to 8
+     - The message's bytes only; zero-strobe beats only to finish a burst
+       that a framing close cut short
+
+``slot`` is the message's sequence number modulo the ring size. Scatter
+bursts never cross a 4 KB boundary, an entry boundary or 8 beats, and carry
+the message bytes at the lanes of their host addresses (``awaddr`` need not
+be 64 B aligned). AW and the first W beat of a burst are presented in the
+same cycle. W beats of one burst are never interleaved with another burst's,
+and the W channel carries bursts in AW order. ``axi_awvalid`` and
+``axi_wvalid`` never drop before their handshake.
+
+All writes of one queue use one ID, so the host returns their responses in
+issue order. A response whose ID has no outstanding write is dropped and
+counted in the slice's ``STRAY_RESPONSES`` register. ``core_rst_n`` is also
+the reset of the AXI write link, and the host interface resets its write port
+with it: writes outstanding at a core reset are forgotten by both ends.
+
+Register port
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``reg_req``
+     - in
+     - 1
+     - Request, four-phase
+   * - ``reg_ack``
+     - out
+     - 1
+     - Acknowledge, four-phase
+   * - ``reg_write``
+     - in
+     - 1
+     - 1 write, 0 read
+   * - ``reg_addr``
+     - in
+     - 16
+     - Byte address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - Write data
+   * - ``reg_rdata``
+     - out
+     - 32
+     - Read data, valid while ``reg_ack`` is high
+   * - ``reg_error``
+     - out
+     - 1
+     - The access failed, valid while ``reg_ack`` is high
+
+The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+``reg_wdata`` stable, and holds them until ``reg_ack`` rises. The engine
+raises ``reg_ack`` with ``reg_rdata`` and ``reg_error`` stable. The requester
+then drops ``reg_req``, and the engine drops ``reg_ack``. A new request may be
+raised only once ``reg_ack`` is low. An access takes about 10 ``cfg_clk``
+cycles. A write to a read-only register, an address that maps to no register
+or an address with ``reg_addr[1:0]`` not zero ends with ``reg_error`` high,
+changes nothing and reads 0.
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1.0 GHz
+   * - ``cfg_clk``
+     - in
+     - 200 MHz, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - Reset of the core domain and of the AXI write link, active low
+   * - ``cfg_rst_n``
+     - in
+     - Reset of the register port's ``cfg_clk`` side, active low
+   * - ``scan_en``
+     - in
+     - Scan shift enable; 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1 in scan test; takes the reset synchronizers out of the reset path.
+       0 in functional mode
+   * - ``scan_in[36:0]``, ``scan_out[36:0]``
+     - in, out
+     - Chains 0 to 31 pass through the slices (chain ``4s + k`` is chain ``k``
+       of slice ``s``), 32 to 35 are the top's ``core_clk`` chains and 36 its
+       ``cfg_clk`` chain
+
+Resets
+------
+
+Both resets may be asserted and released at any time, each independently of
+the other clock. Each is synchronized in its own clock domain by two flops and
+applied synchronously. A reset pulse must last at least four cycles of its
+clock (4 ns for ``core_rst_n``, 20 ns for ``cfg_rst_n``), and that clock must
+run during it.
+
+``core_rst_n`` alone:
+
+* Every core-domain register returns to its reset value: queue registers,
+  enables, caches, staging, counters and messages in progress. Messages in
+  progress are lost without completions.
+* ``pkt_ready``, ``fill_ready``, ``axi_awvalid``, ``axi_wvalid``,
+  ``axi_bready`` and ``fill_free_valid`` are low from the third core cycle
+  after the reset is asserted until at least three cycles after it is released.
+  No port takes a transfer during that time.
+* A message cut by the reset is not resumed. Beats of it that arrive after the
+  reset are stray.
+* A register access in progress ends with ``reg_error`` high if it was not yet
+  acknowledged. After the reset the core side ignores ``reg_req`` until it has
+  seen it low, so an access is never acknowledged twice.
+
+``cfg_rst_n`` alone:
+
+* ``reg_ack`` falls, and the ``cfg_clk`` side forgets any access in progress.
+  An access that had reached the core side completes there (a write takes
+  effect), and its acknowledge is discarded.
+* After the reset, ``reg_ack`` stays low and a new request waits until the core
+  side has finished the old access.
+* Core traffic is not affected.
+
+Write ordering and release
+--------------------------
+
+Each queue assigns a 16-bit sequence number to every message that it accepts,
+starting from 0 after reset. A message is accepted when its first beat reaches
+its slice and the queue's completion ring has a free slot, that is, when
+``STARTED - CONSUMER`` is less than the ring size (modulo 2^16). A message that
+finds the ring full is discarded whole in the slice (no write, no completion,
+no descriptor taken), ``OVERRUNS`` counts it and the queue's overrun flag is
+set. The ring slot and the matching 256 B inline slot are thus reserved before
+any write of the message is issued, and the host's unread entries are never
+overwritten.
+
+An accepted message also takes ``2 + ceil(inline bytes / 32)`` staging rows of
+its queue at its first beat, and gives them back when its completion is
+written. A first beat that finds too few free rows waits in the slice's input
+buffer until enough are given back. That wait ends once the queue's older
+completions are written, so it lasts about one host response latency, and
+beats for the slice's other queues wait behind it.
+
+A completion is written only when all of the following hold:
+
+* the message has been received whole or closed by a framing rule,
+* every inline and scatter write of the message has been issued and
+  acknowledged,
+* the completion of every older message of the queue has been issued.
+
+Completions of one queue are written in sequence order. Writes of a younger
+message may be issued before an older message's completion. Queues are
+independent: a queue whose host does not read its ring loses its own new
+messages and holds up no other queue.
+
+Completion entry
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0
+     - Queue number
+   * - 1
+     - Status: 0 ok, 1 write error, 2 length overflow, 3 no buffer, 4 framing
+   * - 2 to 3
+     - Sequence number
+   * - 4 to 5
+     - Message length as stated on the first beat
+   * - 6 to 7
+     - Inline bytes written
+   * - 8 to 9
+     - Scatter bytes written
+   * - 10
+     - Scatter entries used (0 to 4)
+   * - 11
+     - Flags: bit 0 set when the payload is in bytes 32 to 63
+   * - 12 to 31
+     - Zero
+   * - 32 to 63
+     - Payload of a message of 32 B or less, zero beyond its length; zero
+       otherwise
+
+Fields are little-endian. When several errors meet, the status is the first
+in this order: framing, no buffer, length overflow, write error.
+
+Message classes
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Length
+     - Inline bytes
+     - Scatter bytes
+   * - 0 to 32
+     - none (payload in the completion)
+     - none
+   * - 33 and more
+     - ``min(length, SPLIT)``, as single-beat writes to the inline slot
+     - ``length - min(length, SPLIT)``
+
+The split point is sampled at the first beat.
+
+Latency
+~~~~~~~
+
+On an idle engine with AXI ready high, the completion of a message of 32 B or
+less is presented at the AXI port (AW and W valid) at the 12th rising edge
+after the edge that takes its single beat at ``pkt_*``, and never later than
+the 13th.
+
+Throughput
+~~~~~~~~~~
+
+With ``axi_awready`` and ``axi_wready`` high and queues spread over all
+slices, the engine sustains at least 0.9 W beats per cycle on a mix of message
+sizes.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Two messages of one queue
+     - Writes may interleave; completions follow sequence order
+   * - Messages of different queues
+     - Order free, for writes and for completions
+   * - A fill and a scatter read on one cache slot
+     - Cannot meet: a slot is filled only while free, and read only after its
+       descriptor is posted
+   * - Staging read and write in one cycle
+     - The staging port does one access a cycle; the order between queues is
+       free, and a row is read only after its write
+   * - A write response and an issue on one queue's counters
+     - Both count in the same cycle
+   * - A ``CONSUMER`` write and a first beat of that queue
+     - Order free: the beat sees the old or the new value
+   * - A write to ``SPLIT`` or an enable while the queue is in use
+     - Takes effect from the next first beat
+   * - A write to a ring or inline base, or the ring size, while the queue holds
+       messages
+     - Order free: messages in flight may use the old or the new value. Change
+       them only while ``STARTED`` equals ``PRODUCER``
+   * - A register write to a counter while it counts
+     - The write clears it; an event in the same cycle is lost
+
+Registers
+---------
+
+Addresses are byte addresses of 32-bit registers. Unlisted bits read 0 and
+are ignored on write. Counters saturate at all ones. Every register resets to
+0 except ``ID`` and ``CONFIG``.
+
+Top registers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Meaning
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x52584501
+   * - 0x0004
+     - ``CONFIG``
+     - RO
+     - ``[3:0]`` queues per slice, ``[7:4]`` slices minus one
+   * - 0x0010
+     - ``ENABLE_LO``
+     - RW
+     - Bit ``i`` enables queue ``i`` (0 to 31)
+   * - 0x0014
+     - ``ENABLE_HI``
+     - RW
+     - Bit ``i`` enables queue ``32 + i``
+   * - 0x0018
+     - ``ENABLE_EXT``
+     - RW
+     - Bit ``i`` enables queue ``64 + i``; present when ``QUEUES_PER_SLICE``
+       is over 8
+   * - 0x0020
+     - ``DROPPED_MESSAGES``
+     - RW (clear)
+     - Messages dropped for a disabled or absent queue
+   * - 0x0024
+     - ``STRAY_BEATS``
+     - RW (clear)
+     - Beats dropped by the framing rules
+   * - 0x0028
+     - ``FRAMING_CLOSES``
+     - RW (clear)
+     - Messages closed by the framing rules
+
+Writing any value to a counter clears it.
+
+Queue registers
+~~~~~~~~~~~~~~~
+
+Queue ``q`` has a block at ``0x8000 + 0x1000 * q[2:0] + 0x40 * q[7:3]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Meaning
+   * - 0x00
+     - ``SPLIT``
+     - RW
+     - ``[8:0]`` split point in bytes; values over 256 read and act as 256
+   * - 0x04
+     - ``RING_SIZE``
+     - RW
+     - ``[3:0]`` log2 of the ring's entries (1 to 32,768)
+   * - 0x08
+     - ``RING_BASE_LO``
+     - RW
+     - ``[31:6]`` ring address bits; ``[5:0]`` read 0
+   * - 0x0C
+     - ``RING_BASE_HI``
+     - RW
+     - Ring address bits 63 to 32
+   * - 0x10
+     - ``INLINE_BASE_LO``
+     - RW
+     - ``[31:8]`` inline area address bits; ``[7:0]`` read 0
+   * - 0x14
+     - ``INLINE_BASE_HI``
+     - RW
+     - Inline area address bits 63 to 32
+   * - 0x18
+     - ``CONSUMER``
+     - RW
+     - ``[15:0]`` completions that the host has read
+   * - 0x1C
+     - ``PRODUCER``
+     - RO
+     - ``[15:0]`` completions written
+   * - 0x20
+     - ``STARTED``
+     - RO
+     - ``[15:0]`` messages accepted
+   * - 0x24
+     - ``OVERRUNS``
+     - RW (clear)
+     - ``[15:0]`` messages discarded for a full ring; ``[31]`` overrun flag
+   * - 0x28
+     - ``FILL_DROPS``
+     - RW (clear)
+     - ``[15:0]`` entries dropped for a full cache share
+
+Local queue 15 of each slice holds the slice's own registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Meaning
+   * - 0x00
+     - ``STRAY_RESPONSES``
+     - RW (clear)
+     - ``[15:0]`` write responses with no outstanding write
+
+A queue block of an absent local queue (``QUEUES_PER_SLICE`` to 14) maps to no
+register.
+
+Slice ports
+-----------
+
+``rxe_slice`` is hardened once and placed eight times. The top ties
+``slice_id`` to the instance number. All ports are on ``core_clk``. Every
+output is driven from a register, and every input goes to a register or to
+the enable of the write-request output register (``wr_pull``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - Clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - Synchronous reset from the top's synchronizer, active low
+   * - ``slice_id``
+     - in
+     - 3
+     - Instance number, constant
+   * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, in, out
+     - 1, 4, 4
+     - Scan
+   * - ``beat_valid``
+     - in
+     - 1
+     - A packet beat for this slice
+   * - ``beat_data``
+     - in
+     - 512
+     - Beat bytes
+   * - ``beat_queue``
+     - in
+     - 4
+     - Local queue
+   * - ``beat_length``
+     - in
+     - 16
+     - Message length, valid with ``beat_first``
+   * - ``beat_first``, ``beat_last``
+     - in
+     - 1, 1
+     - First and last beat of the message
+   * - ``beat_abort``
+     - in
+     - 1
+     - Closes the open message with status framing; comes with ``beat_last``,
+       and the beat's data is not part of the message
+   * - ``beat_credit``
+     - out
+     - 1
+     - One input buffer slot was freed
+   * - ``entry_valid``, ``entry_data[127:0]``, ``entry_queue[3:0]``,
+       ``entry_last``
+     - in
+     - 
+     - A scatter entry for this slice, as on ``fill_*``
+   * - ``entry_credit``
+     - out
+     - 1
+     - One fill buffer slot was freed
+   * - ``free_grant``
+     - in
+     - 1
+     - The slice may report freed cache slots in the next cycle
+   * - ``free_valid``, ``free_queue[3:0]``, ``free_count[5:0]``
+     - out
+     - 
+     - A report of freed slots, answering ``free_grant``
+   * - ``resp_valid``, ``resp_queue[3:0]``, ``resp_error``
+     - in
+     - 
+     - A write response for this slice
+   * - ``wr_request``
+     - out
+     - 1
+     - A write is ready to start
+   * - ``wr_request_beats``
+     - out
+     - 4
+     - Beats of that write (1 to 8)
+   * - ``wr_pull``
+     - in
+     - 1
+     - The slice loads its next beat into its write-request register at the
+       next edge
+   * - ``wr_valid``
+     - out
+     - 1
+     - The write-request register holds a beat
+   * - ``wr_start``
+     - out
+     - 1
+     - First beat of a write: ``wr_addr``, ``wr_len`` and ``wr_id`` are valid
+   * - ``wr_id``
+     - out
+     - 7
+     - AXI ID
+   * - ``wr_addr``
+     - out
+     - 64
+     - Byte address
+   * - ``wr_len``
+     - out
+     - 3
+     - Beats minus one
+   * - ``wr_data``
+     - out
+     - 512
+     - Beat data at the lanes of its addresses
+   * - ``wr_byte_first``, ``wr_byte_last``
+     - out
+     - 6, 6
+     - First and last lane with a byte
+   * - ``wr_byte_none``
+     - out
+     - 1
+     - No lane has a byte (zero-strobe beat)
+   * - ``wr_last``
+     - out
+     - 1
+     - Last beat of the write
+   * - ``rbus_valid``, ``rbus_write``, ``rbus_addr[9:0]``,
+       ``rbus_wdata[31:0]``
+     - in
+     - 
+     - A register access for this slice (one cycle); ``rbus_addr`` is the
+       offset within the slice, ``0x40 * local queue + register``
+   * - ``rbus_ack``, ``rbus_rdata[31:0]``, ``rbus_error``
+     - out
+     - 
+     - The access's end, one cycle, a few cycles after ``rbus_valid``
+
+Flow control
+~~~~~~~~~~~~
+
+Beats and entries use credits. After reset the top holds 8 beat credits and
+4 entry credits for each slice, spends one for each ``beat_valid`` or
+``entry_valid`` that it sends, and regains one for each ``beat_credit`` or
+``entry_credit`` pulse. A slice never refuses a beat or an entry that it has
+a credit for.
+
+Freed cache slots are reported by slot: the top asserts ``free_grant`` to one
+slice at a time in turn, and that slice answers in the next cycle with at most
+one report. The top forwards it to ``fill_free_*``.
+
+The write-request stream is pulled by the top. A slice raises ``wr_request``
+with ``wr_request_beats`` when it can deliver the first beat of a write on a
+pull, and holds both until the top pulls that write's first beat. The top
+pulls one beat at a time: a pull registered at edge ``p`` makes the slice load
+its write-request register at edge ``p + 1``, with ``wr_valid`` high and the
+next beat of the write, or low when a scatter beat has not arrived yet. The
+top never has more pulls outstanding for a slice than beats remaining in its
+write, and re-pulls a beat that came back empty. The slice updates
+``wr_request`` at the edge at which it answers a pull, so the top ignores a
+slice's request in the cycle after it pulls the final beat of that slice's
+write. The first pull after ``wr_request`` starts the write; a slice that has
+no write in progress and no request answers a pull with ``wr_valid`` low. A
+slice raises ``wr_request`` for a single-beat write at the edge that launches
+its staging read, two edges before the beat is ready, so an uncontended
+completion is pulled at edge 8 and loaded at edge 9 of the latency budget.
+
+Write responses reach the slice one per cycle at most, and the slice accepts
+every one.
