@@ -1,0 +1,716 @@
+RXE receive engine plan
+=======================
+
+The receive engine takes whole messages from the receive transport block,
+writes their payload into posted host buffers and writes a 64 B completion
+for each message once the host has acknowledged every write of that message.
+One engine serves one 400G port. We build it on ASAP7 at 1.0 GHz as eight
+identical hardened slices under a shared top. What is seen at the ports and
+registers is given in the interface specification, and this plan does not
+repeat it.
+
+Every figure in this plan is a derivation or an estimate made before the first
+synthesis. Figures that rest on the macros' Liberty, which exists for the
+typical corner only, are estimates too. Measured figures are kept with the
+runs.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Own cells (estimate)
+     - Macros
+   * - top
+     - ``rxe_top``
+     - 1
+     - 14,000 (dispatcher, merger, register port)
+     - none
+   * - slice
+     - ``rxe_slice``
+     - 8 (``u_slice_0`` to ``u_slice_7``)
+     - 28,000
+     - 4 x ``fakeram_256x64``, 2 x ``fakeram7_128x64``
+
+The engine has about 238,000 cells and 48 macros. The slice serves
+``QUEUES_PER_SLICE`` local queues, set in ``rxe_pkg`` to 8. We choose its
+final value between 4 and 12 after the first synthesis, to bring the slice
+nearest 28,000 cells. Top and slice read it from the same package, so the
+slice is never instantiated with a parameter override and one hardened slice
+serves all eight places.
+
+* The clocks are ``core_clk`` (1.0 GHz) and ``cfg_clk`` (200 MHz,
+  asynchronous to ``core_clk``). Slices see ``core_clk`` only.
+* The resets ``core_rst_n`` and ``cfg_rst_n`` are active low. Each is
+  synchronized in its own domain and applied synchronously, because no ASAP7
+  scan flop has an asynchronous reset.
+* The modes are ``func`` and ``shift``, and the sign-off configurations use
+  these names.
+* Sign-off runs at two levels, ``rxe_slice`` and ``rxe_top``.
+
+Data flow
+---------
+
+Dispatcher
+~~~~~~~~~~
+
+The packet port register in the north band takes each beat. The owning slice
+is ``pkt_queue[2:0]`` and the local queue is ``pkt_queue[7:3]``. On a first
+beat the dispatcher looks up the queue's enable bit and whether the local
+queue exists, and keeps that decision until the message ends. A queue that is
+disabled in mid-message therefore still receives the rest of its message, and
+no slice ever sees a message cut off by a register write. A message for a
+disabled or absent queue is taken at full rate and dropped.
+
+The beats of an accepted message are broadcast down the spine on one bus,
+with a valid only for the owning slice, and are taken by the dispatch
+register of that slice's row. The dispatcher spends a beat credit for each
+beat it sends and holds ``pkt_ready`` low when the owner has none (interface
+specification, Flow control). We estimate that a credit comes back about five
+cycles after it was spent (through the dispatch register, the slice input
+register and the slice's registered credit pulse), so the credits cover the
+loop at one beat a cycle and leave a few for the one-cycle stall of a
+straddling scatter beat.
+
+We apply the framing rules (interface specification, Packet ingress) in the
+dispatcher, which keeps the open message's owner and expected beat count from
+``pkt_length``. When a rule closes a message that went to a slice, the
+dispatcher sends that slice one beat with ``beat_abort`` and ``beat_last``
+set. The slice completes the message with status framing and finishes any
+open scatter burst with zero-strobe beats, so no AXI burst is left open. A
+first beat that arrives while a message is open costs one cycle, in which the
+abort beat goes out. Stray beats are dropped in the dispatcher and never reach
+a slice.
+
+Fill entries take the same path on their own bus (fill port register, spine
+broadcast, fill register per row, entry credits), one scatter entry per beat.
+The top collects freed cache slots by granting ``free_grant`` to one slice at
+a time and forwards each report on ``fill_free_*``.
+
+Classify
+~~~~~~~~
+
+The slice input register (edge 3 of the latency budget) takes the beat, and
+classify reads the queue context on the next edge. On a message's first beat
+the slice reserves the queue's next completion ring slot and the matching
+256 B inline slot, before any write of the message is issued. A message that
+finds the ring full is discarded in the slice and counted in ``OVERRUNS``,
+and its beats are still taken at full rate, so the slice input always drains
+and other queues never wait on that ring.
+
+* A message of 32 B or less is built into the 64 B completion, fields in row 0
+  and payload in row 1, written to staging at edges 5 and 6.
+* A longer message writes its bytes up to the queue's split point into the
+  queue's inline rows in staging and sends the rest to the scatter path.
+* A message with scatter bytes takes the queue's next posted descriptor. A
+  descriptor is posted only once its ``fill_last`` entry is in the cache, so a
+  message never starts on a partly loaded descriptor.
+
+Scatter and realigner
+~~~~~~~~~~~~~~~~~~~~~
+
+The realigner rotates each payload beat by ``(host address - stream offset)
+mod 64`` and merges it with the residue of the previous beat. The amount is
+constant within one scatter entry. The rotate is two registered stages, the
+first at 8-byte and the second at byte granularity, and each select bit is
+buffered as a tree because it drives hundreds of multiplexers.
+
+The scatter engine walks the up to four entries of the message's descriptor.
+It splits bursts at entry boundaries, at 4 KB boundaries and at 8 beats, and
+hands each burst to the write-request stream. A beat that straddles an entry
+boundary passes the rotator twice, once with each entry's amount, and the
+residue is flushed as the old entry's last beat at every boundary. The
+one-cycle stall this costs is covered by the beat credits. The head entry of
+each queue is prefetched into flops, so the first payload beat never waits
+for a cache read.
+
+Ordering tracker
+~~~~~~~~~~~~~~~~
+
+Every write of a queue carries the AXI ID ``{slice[2:0], local queue[3:0]}``,
+so the host returns that queue's responses in issue order. Each queue has an
+issue counter and a response counter that count every write on its ID,
+completions included. When a message's final inline or scatter write is
+issued, the tracker stores the issue count in the message's entry. The
+release conditions, and the order of completions within and across queues,
+are those of the interface specification, Write ordering and release. In
+terms of the counters, a message is released once its final write is issued
+and the response counter has reached the stored count.
+
+The counters are compared modulo their width. The width must exceed the
+largest number of writes one queue can have outstanding, or a wrapped counter
+releases a message early.
+
+Write-request stream
+~~~~~~~~~~~~~~~~~~~~
+
+Each slice has one output stream that carries completions, inline writes and
+scatter bursts, in that priority, and never splits a burst. Staging gives
+32 B a cycle, which is one 64 B beat every two cycles, so completions and
+inline pieces go out as single-beat writes, each launched only once both of
+its rows are held. Only scatter bursts, fed from the ingress at one beat a
+cycle, have more than one beat. A beat carries address, length, ID, data, its
+first and last byte lane, a no-byte flag and a last flag. The top expands the
+byte range to ``axi_wstrb``.
+
+A slice raises ``wr_request`` at the edge that launches the staging read of a
+single-beat write, and the top pulls the write beat by beat (interface
+specification, Flow control).
+
+Merge chain
+~~~~~~~~~~~
+
+Each row of two slices has a merge register in the spine (edge 10), loaded
+with the pulled beat of the row's granted slice. The rows form a chain. Each
+row's multiplexer passes either its own register or the bus from the row
+below, and one register at the north end of the spine (edge 11) feeds the AXI
+output stage in the band (edge 12). Only one merge bus therefore runs up the
+spine. AW and the first W beat of a burst leave together, and W beats of one
+burst are never interleaved with another's.
+
+The AXI output register and its two-entry skid buffer load on
+``axi_awready`` and ``axi_wready`` directly (see Port budgets). Write
+responses pass a port register and go to the slice named by
+``axi_bid[6:4]``, with ``axi_bid[3:0]`` as the local queue and any
+``axi_bresp`` other than 0 as an error.
+
+Register port
+~~~~~~~~~~~~~
+
+The register port sits at the west end of the band. Its ``cfg_clk`` side
+registers the four-phase request and holds address and data. The request is
+synchronized into ``core_clk``, where the core side samples the held fields,
+which are stable by the handshake (a qualified crossing). It runs the access
+on the internal register bus to a top register or to one slice (``rbus_*``),
+holds the result and raises an acknowledge flag that is synchronized back into
+``cfg_clk``. The ``cfg_clk`` side then raises ``reg_ack`` with the held read
+data and error. The return to zero runs the same way.
+
+Two details cover resets of one side alone (interface specification,
+Resets):
+
+* After a core reset the core side ignores ``reg_req`` until it has seen it
+  low, so an access in flight at the reset is never acknowledged twice.
+* A core reset sets a flag that is stretched to at least 16 core cycles
+  (three ``cfg_clk`` cycles) and synchronized into ``cfg_clk``. It ends an
+  unacknowledged access with ``reg_error``.
+
+Latency budget
+--------------
+
+Edge 0 is the clock edge that takes a message's only beat at the top port.
+The completion's AW and W beat must be valid at the AXI port by edge 13
+(interface specification, Latency). On an idle engine the path is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Level and place
+   * - 1
+     - port register
+     - top, north band
+   * - 2
+     - dispatch register of the row
+     - top, spine
+   * - 3
+     - slice input register
+     - slice
+   * - 4
+     - classify and queue context
+     - slice
+   * - 5
+     - staging write, completion row 0
+     - slice
+   * - 6
+     - staging write, row 1, and the tracker marks the message ready
+     - slice
+   * - 7
+     - release, staging read of row 0
+     - slice
+   * - 8
+     - staging read of row 1, row 0 data held
+     - slice
+   * - 9
+     - slice write-request register
+     - slice
+   * - 10
+     - merge register of the row
+     - top, spine
+   * - 11
+     - merge chain register, north end of the spine
+     - top, spine
+   * - 12
+     - AXI output register
+     - top, north band
+
+That is 12 edges against the bound of 13, with one spare. Two of these paths
+run the full height of the spine (about 306 um) in one cycle: edge 2 from the
+port register to row 3's dispatch register, and edge 11 from row 3's merge
+register through four multiplexers to the north end. We check both at the
+slow corner at the top's first placement.
+
+Memories
+--------
+
+Staging holds 256 rows of 32 B per slice. We build it from four
+``fakeram_256x64`` side by side, macro ``k`` holding bytes ``8k`` to
+``8k+7`` of every row. Every access enables all four with one address and one
+write enable, so the rebank adds no bank select and the staging read stays one
+cycle. The macro's clock-to-output is 218 ps typical, 240 ps with the 10%
+derate that a typical-only view takes, which leaves about 700 ps for the wire
+to the read hold register (estimate). Staging moves 32 B a cycle for reads and
+writes together, so an inline 64 B beat takes two write cycles. The rows and
+cache slots that each queue owns are given in the interface specification,
+Queues.
+
+The scatter-entry cache holds 128 entries of 128 bits in two
+``fakeram7_128x64`` side by side, one address for both.
+
+* The macros sit behind the wrappers ``rxe_sram_256x64`` and
+  ``rxe_sram_128x64``.
+* We write our own simulation models, because the kit's 256x64 model ORs
+  writes and its 128x64 model is an empty stub.
+* Neither macro has a byte mask, so whole rows are written.
+* The withdrawn ``fakeram_256x128`` is instanced nowhere. The flow runs on a
+  run-time copy of the platform without it, and a check finds no instance of
+  it in any netlist, LEF, DEF or GDS of either level.
+* Every macro counts as 3 mW for IR analysis.
+
+Floorplan
+---------
+
+::
+
+                  north edge: pkt_* | fill_* | axi_*   (byte lane 0 west)
+   +------------------------------------------------------------------+
+   | register port | north band: port registers, AXI output stage     |  30 um
+   +----------------------------+-------+-----------------------------+
+   | slice 0 (R0)        ports >| spine |< ports        slice 1 (MY)  |  69 um
+   +----------------------------+       +-----------------------------+  10 um channel
+   | slice 2                    |       |                     slice 3 |
+   | slice 4                    |       |                     slice 5 |
+   | slice 6                    |       |                     slice 7 |
+   +----------------------------+-------+-----------------------------+
+               216 um               40 um             216 um
+
+Slice outline
+~~~~~~~~~~~~~
+
+We expect about 9,000 of the slice's 28,000 cells to be scan flops (the
+input buffer, the rotator stages and residue, the write-request
+register, the read hold register and the queue contexts). At 0.36 um2 for a
+scan flop and about 0.05 um2 for the rest, the cells take about 4,200 um2.
+The six macros take 3,530 um2 (4 x 16.72 x 42.0 um and 2 x 16.72 x 21.6 um).
+At 52% starting utilization the slice needs about 14,900 um2.
+
+The die ratio then fixes the shape. With two columns of slices (width ``w``),
+a 40 um spine, four rows (height ``h``), three 10 um channels and a 30 um band,
+``(2w + 40) / (4h + 60) = 1.4`` together with ``w h = 14,900 um2`` gives
+``h = 69 um`` and ``w = 216 um``. That outline holds the cells and macros at
+51.9%. Taps add about 70 um2 (0.5 points). The outline is set again from the
+first synthesis's cell area so that cells, taps and macros fill 52% of the
+core, and the rest of the floorplan moves with it.
+
+Inside the slice the six macros form a block at the far end from the spine.
+The four staging macros stand in a row with pin channels of about 3 um, and
+the two cache macros sit under two of them, which gives a block of about
+76 x 64 um. The macros' pins all lie on one edge, and the macros are oriented
+so that this edge faces the logic. The realigner and the write-request
+register sit against the spine edge.
+
+Slice pins
+~~~~~~~~~~
+
+The wide ports sit on the spine-facing edge in bit order: the beat inputs
+(537 pins) and the write-request outputs (608 pins), 1,145 in all. That is
+about 17 pins per um on a 69 um edge. Pins on every second M4 and M6 track
+give about 1,260 places, so the wide ports fill 91% of them. Pin access is
+checked at the slice's first global route.
+
+The narrow ports (clock, reset, slice ID, scan, entries, free reports,
+responses and the register bus, about 245 pins) sit on the north edge within
+about 24 um of the spine corner, on every second M5 track.
+
+The east column is the same GDS placed MY. The mirror keeps the vertical
+order of the wide pins, so both slices of a row line up with the same spine
+registers.
+
+Top band and north pins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The north edge carries 1,377 pins: packet ingress 540, scatter fill 154
+(including ``fill_free_*``) and AXI write 683. At one pin every seventh M5
+track (0.336 um) they take 463 um of the 473 um edge, about 2.9 pins per um.
+The segments run west to east as packet, fill and AXI write. This puts the
+packet segment west of the spine and most of the AXI segment east of it, with
+the fill segment near the spine. The pin order is given in the integration
+notes.
+
+The port registers and the AXI output stage sit under their pins, and the
+band's height is set by its horizontal wires. The worst cut carries the AXI
+bus east of the spine (about 630 wires) or the packet bus west of it (540),
+together with the register bus and clock wires from the west edge, at most
+about 700 wires. 30 um of band gives 1,094 tracks on M4 and M6, so that cut
+is about 64% full.
+
+Spine
+~~~~~
+
+The spine holds the dispatch and fill registers of each row, the merge chain
+and the response routing. Its width is set by vertical routing. Each cut
+carries about 1,400 wires:
+
+* the beat broadcast bus, about 540,
+* the fill bus, about 140,
+* one merge bus, about 600,
+* about 100 narrow wires (pulls, requests, credits, responses, free reports
+  and the register bus).
+
+A 40 um spine has 1,111 M3, 833 M5 and 625 M7 tracks, 2,569 in all, so each
+cut is about 54% full before power straps. A top wire over a slice can only
+use M7 and must turn in the band, the spine or a channel.
+
+This is why the merge is a chain. With the four row buses merged in the band,
+the cut above row 0 carries four merge buses (about 2,400 wires) on top of the
+broadcast, fill and narrow wires, about 3,200 in all, 125% of the tracks.
+The chain keeps one merge bus per cut at the cost of one register (edge 11),
+and the latency stays at 12 edges.
+
+Channels and die
+~~~~~~~~~~~~~~~~
+
+The channels between stacked slices carry each slice's narrow wires from the
+spine to its north edge, about 250 wires on each side of the spine with the
+scan chains. 10 um of channel gives 364 tracks on M4 and M6, about 70% full,
+and stays within the specification's 12 um.
+
+The blocks take 472 x 336 um (two slices and the spine across, band, four
+slices and three channels down). With a small margin at the edges the die is
+about 473 x 338 um, 160,000 um2, at 1.40:1 with the long edge north.
+
+Layers
+~~~~~~
+
+Slices route signals on M1 to M6 and have their power pins on M6. The top
+routes signals on M1 to M7. M8 and M9 carry power only.
+
+Clocking and test
+-----------------
+
+Clock trees
+~~~~~~~~~~~
+
+Each slice has its own ``core_clk`` tree from its clock pin on the north edge
+near the spine corner. The top's ``core_clk`` enters on the west edge, runs
+along the band to the north end of the spine and down the spine, with a tap
+for each row that drives the clock pins of its two slices and the row's
+registers. Branches along the band reach the port registers and the AXI
+output stage. The top balances its band and spine registers to the slices'
+insertion delay as given by the slices' timing views, so that a path from a
+spine register into a slice sees no more skew than a path inside either
+level.
+
+``cfg_clk`` enters on the west edge and drives only the register port's
+``cfg_clk`` side at the west end of the band, a small tree.
+
+Clock gating
+~~~~~~~~~~~~
+
+Integrated clock gates, behind the wrapper ``rxe_clock_gate``, gate the wide
+enable-driven groups: the beat registers, the residue, the staging read hold
+and the queue contexts. The gate's test enable is ``scan_en``.
+
+Every gate's enable includes the synchronized reset. A gated register holds
+its state through a reset otherwise, because nothing asks for an update of an
+idle queue while the reset is asserted. The minimum reset widths in the
+interface specification, Resets, leave enough synchronized reset cycles for
+every gated register to see a clock edge.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Into
+     - Scheme
+   * - ``reg_req`` held by the ``cfg_clk`` side
+     - ``core_clk``
+     - two-flop synchronizer
+   * - ``reg_write``, ``reg_addr``, ``reg_wdata`` held by the ``cfg_clk`` side
+     - ``core_clk``
+     - qualified by the synchronized request
+   * - acknowledge flag of the core side
+     - ``cfg_clk``
+     - two-flop synchronizer
+   * - read data and error held by the core side
+     - ``cfg_clk``
+     - qualified by the synchronized acknowledge
+   * - stretched core-reset flag
+     - ``cfg_clk``
+     - two-flop synchronizer
+   * - ``core_rst_n`` pin
+     - ``core_clk``
+     - two-flop synchronizer
+   * - ``cfg_rst_n`` pin
+     - ``cfg_clk``
+     - two-flop synchronizer
+
+Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one
+``core_clk`` period (1.0 ns), with its hold check removed by
+``set_false_path -hold``. One period is well inside the two synchronizer
+cycles that pass before held data is used, in either direction.
+
+Scan and modes
+~~~~~~~~~~~~~~
+
+Every flip-flop is a scan flop. Chains are stitched by placement, one clock
+domain each, and none ends on a synchronizer's first stage. Each slice has
+four chains, declared in the slice RTL, and the top adds four ``core_clk``
+chains and one ``cfg_clk`` chain. The top's pins for them are listed in the
+interface specification, Clocks, resets and test. A slice chain holds about
+2,250 flops (estimate), 22.5 us a load at the shift clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``core_clk``
+     - ``cfg_clk``
+   * - ``func``
+     - 0
+     - 0
+     - 1.0 GHz
+     - 200 MHz
+   * - ``shift``
+     - 1
+     - 1
+     - 100 MHz
+     - 100 MHz
+
+``test_mode`` takes the reset synchronizers out of the reset path, so the
+resets act directly in scan test.
+
+Power grid and IR drop
+----------------------
+
+Both levels have M1 and M2 rails along the rows and M5 and M6 straps. The
+slice's power pins are its M6 straps, planned at 0.288 um wide with one VDD
+and VSS pair every 5.4 um. The top adds M7 straps about every 10 um across
+the whole die and an M8 and M9 mesh above them. Over a slice the M7 straps
+are the top's only contact with the slice's M6 pins. Each net's M7 straps are
+placed symmetric about the centre line of each slice column, so an MY slice
+meets its contacts at the same points as an R0 slice.
+
+For the top's analysis we take the chip's bumps as one feed point a rail
+every 50 um on M9.
+
+The specification allows 3% static drop per rail. The drops of the two levels
+add, because current reaches a slice's cells through the top's grid and then
+through the slice's, so we split the limit into 1% for the slice and 2% for
+the top. The slice's analysis takes its sources only at the points where the
+top's M7 straps cross its M6 pins. The drop along the M6 straps between
+contacts then counts in the slice's share, and the top's analysis counts the
+drop from the bumps to those contacts.
+
+The contact pitch follows from the macro block. Its 18 mW in about
+76 x 64 um draw about 0.029 mA per um of each VDD strap at 0.7 V. An M6 strap
+of 0.288 um has about 1.3 ohm/um. A strap fed at both ends of a span ``L``
+drops ``j r L^2 / 8`` at its middle, which is about 7.5 mV (1.1%) for contacts
+40 um apart, more than the slice's whole share, and about 0.5 mV for 10 um.
+These are estimates from the kit's layer resistance and the 3 mW a macro.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at our registers. Minimum
+delays are 0 ps, and the hold uncertainty is 10 ps at every corner. The time
+left inside is the period less the outside delay and the 30 ps setup
+uncertainty (150 ps on ``cfg_clk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top ports
+     - Outside
+     - Left inside
+   * - ``pkt_*``, ``fill_*`` inputs
+     - 400 ps
+     - 570 ps to the port register
+   * - ``pkt_ready``, ``fill_ready``, ``fill_free_*``
+     - 400 ps
+     - 570 ps from the port register
+   * - ``axi_awready``, ``axi_wready``
+     - 450 ps
+     - 520 ps to the output stage's load enables
+   * - ``axi_bvalid``, ``axi_bid``, ``axi_bresp``
+     - 450 ps
+     - 520 ps to the port register
+   * - ``axi_*`` outputs, ``axi_bready`` included
+     - 550 ps
+     - 420 ps from the output register
+   * - ``reg_*``
+     - 2.5 ns
+     - 2.35 ns on ``cfg_clk``
+
+Every top port is registered next to its pin with no logic in front of the
+flop, except the two AXI ready inputs. A registered ready cannot make a legal
+AXI stream at one beat a cycle (a beat is either lost or sent twice), so
+``axi_awready`` and ``axi_wready`` drive the load enables of the AXI output
+register and its two-entry skid buffer directly. That path has
+1000 - 450 - 30 = 520 ps to reach about 670 flop enables, which is why the
+output stage sits right under its pins. We time it at the slow corner at the
+top's first placement.
+
+The slice's budgets below are ours, chosen so that the spine registers next
+to the slice edge and the slice's own edge registers share the period with
+room on both sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice ports
+     - Outside
+     - Left inside
+   * - inputs except ``wr_pull``
+     - 400 ps
+     - 570 ps to the first register
+   * - ``wr_pull``
+     - 300 ps
+     - 670 ps to the write-request register's enables
+   * - outputs
+     - 400 ps
+     - 570 ps from the output register
+
+Every slice output is driven from a register and every slice input goes to a
+register or, for ``wr_pull``, to the enable of the write-request register
+(interface specification, Slice ports).
+
+Verification
+------------
+
+The interface specification and a reference model come before the RTL. The
+model is written from the specification. It takes the testbench's stimulus
+and gives the expected AXI writes, the host memory image and the register
+values.
+
+Testbench
+~~~~~~~~~
+
+A self-checking top-level testbench, written from the specification and not
+from the RTL, drives the top ports and models the transport block, the
+descriptor fetcher and the host interface. Its host resets its AXI write port
+with ``core_rst_n``. It compares every write byte by byte with the model's
+host memory image. The slice is tested where it stands, by this testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Drives
+     - Checks and figures
+   * - ``workload``
+     - mixed sizes and split points up to 256 B, queues over all slices, AXI
+       ready high, responses after 32 to 96 cycles
+     - ``FIGURE write_beats_per_kcycle`` against the bound of the interface
+       specification, Throughput, no lost or doubled beat, activity for power
+   * - ``latency``
+     - single uncontended messages of 32 B or less
+     - ``FIGURE small_latency_cycles``, the edge count of the latency budget
+   * - ``stalls``
+     - random stalls on ``axi_awready`` and ``axi_wready``
+     - no lost or doubled beat, bursts whole
+   * - ``ordering``
+     - responses delayed to reorder queues, the cases of the model check
+     - completions only after their writes, in sequence order
+   * - ``scatter``
+     - messages over up to four entries with unaligned addresses and lengths,
+       descriptors loaded slowly
+     - host image, entries used, no message on a partly loaded descriptor
+   * - ``framing``
+     - every framing error in mid-burst, a queue disabled mid-message, a first
+       beat for another slice's queue
+     - status framing, no open burst, other slices go on
+   * - ``overrun``
+     - full rings, full cache shares, unread inline slots
+     - ``OVERRUNS``, ``FILL_DROPS``, ``fill_free_*`` returns, no overwritten
+       host data
+   * - ``core_reset``
+     - ``core_rst_n`` alone at each beat of a burst, with responses
+       outstanding, with every queue context holding state, during a register
+       access
+     - reset values, then traffic on every queue, an access on every port in
+       the first cycle after the reset
+   * - ``cfg_reset``
+     - ``cfg_rst_n`` alone during a register access and in mid-traffic
+     - core traffic untouched, an access in the first cycle after the reset
+
+The bench fails on either bound, so the runs on the netlists check the
+latency and throughput too.
+
+Model checking
+~~~~~~~~~~~~~~
+
+Write ordering and release is a main job of this block, so we model-check
+the ordering tracker in Murphi before its RTL is written. One model covers
+the messages (writes, responses, completions, resets), and a message
+that a state does not expect is an error. The other follows the tracker
+pipeline cycle by cycle with all its tables and only the stalls and bypasses
+that this plan states. Both run at the smallest size at which requests
+collide, and check ownership, data, order and deadlock. ``make model`` runs
+them outside CI. Every counterexample becomes a case of the ``ordering``
+run. What the models leave out, what they found and what had to be decided
+to write them are recorded in the model-checking notes, and the decisions are
+carried into the interface specification.
+
+Own scripts
+~~~~~~~~~~~
+
+Short scripts of our own cover what sign-off does not measure:
+
+* a scan shift simulation through every chain in ``shift`` mode,
+* a short four-state simulation in which no control output is unknown after
+  reset,
+* flat timing across the hierarchy, with each level's final netlist and
+  parasitics,
+* the SLVT share (at most 32% of cells), starting utilization, channel widths,
+  pin sides and order, macro orientation, routing layers and scan chains,
+* clock skew and insertion delay at the slice boundary,
+* absence of the withdrawn macro from every netlist, LEF, DEF and GDS.
+
+Sign-off
+~~~~~~~~
+
+``signoff`` runs on ``rxe_slice`` first and then on ``rxe_top``, whose
+``levels`` check needs the slice's own passing run on the same GDS and RTL.
+Both levels are timed in ``func`` and ``shift`` at the slow and fast corners.
+On every landing CI runs the lock, design and bench checks, the flow through
+global placement of the slice (the main partition) with an equivalence check
+of its last netlist, the early sign-off of both levels and the floorplan
+script.
+
+None of these runs or checks has been made yet.
+
+Risks
+-----
+
+* Spine congestion at its north end, where broadcast, merge, fill and
+  responses meet, and at the spine corners of row 0, where the band's buses
+  meet the slices' narrow wires. We measure the demand at each spine cut in
+  global routing of the first top floorplan and widen the spine or move wires
+  to M7 before detailed routing.
+* The realigner's rotate. It starts as two stages, and we check the
+  slow-corner path at the slice's first placement.
+* Slice pin density on the spine-facing edge. We check pin access at the
+  slice's first global route.
+* The ready path of the AXI output stage and the two spine-height paths of
+  the latency budget, checked at the top's first placement.
