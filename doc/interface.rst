@@ -129,8 +129,8 @@ Scatter fill
    * - ``fill_data``
      - in
      - 128
-     - Scatter entry: ``[63:0]`` host address, ``[95:64]`` length in bytes,
-       ``[127:96]`` reserved (written as 0)
+     - Scatter entry: ``[63:0]`` host address, ``[95:64]`` length in bytes
+       (lengths over 65,536 act as 65,536), ``[127:96]`` reserved (written as 0)
    * - ``fill_queue``
      - in
      - 8
@@ -421,12 +421,21 @@ set. The ring slot and the matching 256 B inline slot are thus reserved before
 any write of the message is issued, and the host's unread entries are never
 overwritten.
 
-An accepted message also takes ``2 + ceil(inline bytes / 32)`` staging rows of
-its queue at its first beat, and gives them back when its completion is
-written. A first beat that finds too few free rows waits in the slice's input
-buffer until enough are given back. That wait ends once the queue's older
-completions are written, so it lasts about one host response latency, and
-beats for the slice's other queues wait behind it.
+Each queue has room in its slice for 8 accepted messages (4 when it has fewer
+than 32 staging rows) whose completions are
+not yet written, and for ``floor((ROWS - 16) / 2)`` pieces of 64 B of inline
+data not yet written, where ``ROWS`` is the queue's staging rows (8 pieces in
+this build). A first beat that finds no message room, or an inline beat that
+finds no inline room, waits in the slice's input buffer until room is given
+back. Message room comes back when a completion is written, and inline room
+when an inline write is issued, so the wait lasts about one host response
+latency. Beats for the slice's other queues wait behind it.
+
+A queue issues its inline and scatter writes in message order: a younger
+message's inline writes wait until the older message has issued all of its
+scatter writes. A write response with an error marks the message that issued
+the write, whose completion then carries status write error. An error on a
+completion's own write is counted nowhere.
 
 A completion is written only when all of the following hold:
 
@@ -463,7 +472,8 @@ Completion entry
    * - 10
      - Scatter entries used (0 to 4)
    * - 11
-     - Flags: bit 0 set when the payload is in bytes 32 to 63
+     - Flags: bit 0 set when the payload is in bytes 32 to 63 (every message of
+       32 B or less, length 0 included, that is not closed by framing)
    * - 12 to 31
      - Zero
    * - 32 to 63
@@ -471,7 +481,11 @@ Completion entry
        otherwise
 
 Fields are little-endian. When several errors meet, the status is the first
-in this order: framing, no buffer, length overflow, write error.
+in this order: framing, no buffer, length overflow, write error. The inline and
+scatter byte counts are the bytes actually written, and the entries used are
+the entries that received at least one byte. A message closed by framing has
+flags 0 and a zero payload, and one closed before its first scatter byte takes
+no descriptor.
 
 Message classes
 ~~~~~~~~~~~~~~~
@@ -633,7 +647,7 @@ Queue ``q`` has a block at ``0x8000 + 0x1000 * q[2:0] + 0x40 * q[7:3]``.
    * - 0x1C
      - ``PRODUCER``
      - RO
-     - ``[15:0]`` completions written
+     - ``[15:0]`` completions handed to the write stream
    * - 0x20
      - ``STARTED``
      - RO
@@ -803,7 +817,7 @@ the enable of the write-request output register (``wr_pull``).
    * - ``rbus_ack``, ``rbus_rdata[31:0]``, ``rbus_error``
      - out
      - 
-     - The access's end, one cycle, a few cycles after ``rbus_valid``
+     - The access's end, one cycle, two cycles after ``rbus_valid``
 
 Flow control
 ~~~~~~~~~~~~
