@@ -1,0 +1,185 @@
+set level $::env(LEVEL)
+set platform $::env(PLATFORM)
+set out $::env(BUILD)/$level
+set block_views $::env(BUILD)/rxe_slice/views
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set vts {R L SL}
+
+# The slow corner is the one that the flow repairs; the fast and typical ones
+# are read only when a view of them is written.
+proc read_libraries {corner} {
+    global platform level block_views vts
+    set nldm $platform/lib/NLDM
+    foreach vt $vts {
+        foreach group {SEQ INVBUF SIMPLE AO OA} {
+            read_liberty [lindex [glob $nldm/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*] 0]
+        }
+    }
+    read_liberty $nldm/fakeram_256x64.lib
+    read_liberty $nldm/fakeram7_128x64.lib
+    if {$level eq "rxe_top"} {
+        read_liberty $block_views/rxe_slice_$corner.lib
+    }
+}
+
+proc read_physical {} {
+    global platform level block_views vts
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt $vts {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    read_lef $platform/lef/fakeram_256x64.lef
+    read_lef $platform/lef/fakeram7_128x64.lef
+    if {$level eq "rxe_top"} {
+        read_lef $block_views/rxe_slice.lef
+    }
+}
+
+proc load_stage {stage {corner SS}} {
+    global out
+    read_physical
+    read_libraries $corner
+    read_db $out/$stage.odb
+}
+
+proc save_stage {stage} {
+    global out
+    write_db $out/$stage.odb
+    write_def $out/$stage.def
+    write_verilog $out/$stage.v
+}
+
+# WIRES
+proc set_wires {} {
+    global platform
+    source $platform/setRC.tcl
+    # The platform takes clock wires at 51 ohm/um. The tree is routed from M4
+    # up, so it takes M5's figures (19 ohm/um).
+    set_wire_rc -clock -layer M5
+}
+
+# LAYERS
+if {$level eq "rxe_slice"} {
+    set top_signal_layer M6
+} else {
+    set top_signal_layer M7
+}
+
+# PINS
+# Tracks of a layer along one die edge, in microns, that no supply wire of
+# that layer covers, from lo to hi along the edge.
+proc free_tracks {layer_name lo hi} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set layer [$tech findLayer $layer_name]
+    set unit [$tech getDbUnitsPerMicron]
+    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+    set grid [$block findTrackGrid $layer]
+    set positions [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]
+    set keep_out [expr {[$layer getSpacing] + [$layer getWidth]}]
+    set covered {}
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box getTechLayer] ne $layer} {
+                    continue
+                }
+                if {$horizontal} {
+                    lappend covered [list [expr {[$box yMin] - $keep_out}] [expr {[$box yMax] + $keep_out}]]
+                } else {
+                    lappend covered [list [expr {[$box xMin] - $keep_out}] [expr {[$box xMax] + $keep_out}]]
+                }
+            }
+        }
+    }
+    set tracks {}
+    foreach position $positions {
+        set micron [expr {double($position) / $unit}]
+        if {$micron < $lo || $micron > $hi} {
+            continue
+        }
+        set free 1
+        foreach span $covered {
+            if {$position > [lindex $span 0] && $position < [lindex $span 1]} {
+                set free 0
+                break
+            }
+        }
+        if {$free} {
+            lappend tracks [list $micron $layer_name]
+        }
+    }
+    return $tracks
+}
+
+# Places the ports in the order given along one edge (north, south, east,
+# west), from the end at start towards the end at finish, on the free tracks
+# of the layers named, spread evenly.
+proc place_edge_pins {ports edge layers start finish} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+    set lo [expr {min($start, $finish)}]
+    set hi [expr {max($start, $finish)}]
+    set slots {}
+    foreach layer $layers {
+        lappend slots {*}[free_tracks $layer $lo $hi]
+    }
+    set slots [lsort -real -index 0 [expr {$start < $finish ? "-increasing" : "-decreasing"}] $slots]
+    set count [llength $ports]
+    if {$count > [llength $slots]} {
+        error "place_edge_pins: $count ports, [llength $slots] free tracks on $edge"
+    }
+    switch $edge {
+        north {set fixed [expr {double([$die yMax]) / $unit}]}
+        south {set fixed [expr {double([$die yMin]) / $unit}]}
+        east {set fixed [expr {double([$die xMax]) / $unit}]}
+        west {set fixed [expr {double([$die xMin]) / $unit}]}
+    }
+    set step [expr {$count > 1 ? double([llength $slots] - 1) / ($count - 1) : 0}]
+    for {set index 0} {$index < $count} {incr index} {
+        lassign [lindex $slots [expr {round($index * $step)}]] along layer
+        if {$edge in {north south}} {
+            set location [list $along $fixed]
+        } else {
+            set location [list $fixed $along]
+        }
+        place_pin -pin_name [lindex $ports $index] -layer $layer -location $location -force_to_die_boundary
+    }
+}
+
+# Bits of a bus port, lowest first, as the netlist names them.
+proc bus_bits {name width} {
+    set bits {}
+    for {set bit 0} {$bit < $width} {incr bit} {
+        lappend bits "$name\[$bit\]"
+    }
+    return $bits
+}
+
+# MACROS
+proc macros_of {master_name} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend names [$inst getName]
+        }
+    }
+    return [lmap name [lsort -dictionary $names] {$block findInst $name}]
+}
+
+# CELLS
+# The synthesis bar list, so that repair never brings back a flop without a
+# scan twin or a cell that the platform keeps out for routability.
+proc bar_cells {} {
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+}
+
+# SCAN PLAN
+# Clock port, first chain and chain count of each domain.
+if {$level eq "rxe_slice"} {
+    set scan_plan {{core_clk 0 4}}
+} else {
+    set scan_plan {{core_clk 32 4} {cfg_clk 36 1}}
+}

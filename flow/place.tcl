@@ -1,0 +1,40 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+load_stage 3_scan
+read_sdc $::env(SDC)
+set_wires
+bar_cells
+set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# SCAN CHAINS
+stitch_chains $scan_plan
+
+# PORT BUFFERS
+# After the stitching, so the scan outputs get theirs too. RVT keeps the
+# threshold share of the ports out of the SLVT count.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+
+# DESIGN RULES
+# The fanout limit gives scan_en, held by case analysis in functional mode,
+# its buffer tree.
+set_max_fanout 24 [current_design]
+estimate_parasitics -placement
+repair_design -case_ports
+
+# TIMING REPAIR
+# The paths as synthesis built them are kept, since they show where the RTL
+# is deep.
+set reports $out/reports
+file mkdir $reports
+report_checks -path_delay max -group_path_count 50 -fields {fanout cap slew} -digits 1 > $reports/4_setup_before_repair.txt
+report_wns -digits 1 > $reports/4_summary.txt
+report_tns -digits 1 >> $reports/4_summary.txt
+repair_timing -setup
+report_wns -digits 1 >> $reports/4_summary.txt
+report_tns -digits 1 >> $reports/4_summary.txt
+
+save_stage 4_place
