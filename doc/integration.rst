@@ -169,7 +169,7 @@ The fetcher owes the engine the following:
 
 * Each receive descriptor is one to four consecutive entries of one queue,
   the last with ``fill_last`` set.
-* Each queue stays within its cache share, 16 entries in this build. The
+* Each queue stays within its cache share, 32 entries in this build. The
   fetcher counts the entries it has sent for the queue, less the slots
   returned on ``fill_free_*``. An entry beyond the share is dropped and
   counted in ``FILL_DROPS``, so a fetcher that keeps its count never sees that

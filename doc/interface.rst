@@ -16,16 +16,16 @@ asynchronous to ``core_clk``.
 Queues
 ------
 
-The engine serves ``8 * QUEUES_PER_SLICE`` queues (64 in this build). Queue
+The engine serves ``8 * QUEUES_PER_SLICE`` queues (32 in this build). Queue
 ``q`` belongs to slice ``q[2:0]``
 and is local queue ``q[7:3]`` of that slice. Each slice implements
-``QUEUES_PER_SLICE`` local queues (8 in this build), so queue ``q`` exists
+``QUEUES_PER_SLICE`` local queues (4 in this build), so queue ``q`` exists
 when ``q[7:3] < QUEUES_PER_SLICE``. A queue that does not exist behaves as a
 disabled queue.
 
 Per queue, each slice owns ``floor(256 / QUEUES_PER_SLICE)`` staging rows of
-32 B and ``floor(128 / QUEUES_PER_SLICE)`` scatter-entry cache slots (32 and
-16 in this build). The cache slots are the queue's cache share.
+32 B and ``floor(128 / QUEUES_PER_SLICE)`` scatter-entry cache slots (64 and
+32 in this build). The cache slots are the queue's cache share.
 
 Top ports
 ---------
@@ -423,9 +423,10 @@ overwritten.
 
 Each queue has room in its slice for 8 accepted messages (4 when it has fewer
 than 32 staging rows) whose completions are
-not yet written, and for ``floor((ROWS - 16) / 2)`` pieces of 64 B of inline
-data not yet written, where ``ROWS`` is the queue's staging rows (8 pieces in
-this build). A first beat that finds no message room, or an inline beat that
+not yet written, and for ``floor(ROWS / 2) - M`` pieces of 64 B of inline
+data not yet written, where ``ROWS`` is the queue's staging rows and ``M``
+its message room (24 pieces
+in this build). A first beat that finds no message room, or an inline beat that
 finds no inline room, waits in the slice's input buffer until room is given
 back. Message room comes back when a completion is written, and inline room
 when an inline write is issued, so the wait lasts about one host response

@@ -2,7 +2,7 @@
 package rxe_pkg;
 
   // SIZING
-  localparam int QUEUES_PER_SLICE = 8;                    // 4 to 12
+  localparam int QUEUES_PER_SLICE = 4;                    // 4 to 12, set from the first synthesis
   localparam int SLICES = 8;
   localparam int STAGING_ROWS = 256;
   localparam int CACHE_ENTRIES = 128;
