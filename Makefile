@@ -2,8 +2,13 @@ BUILD := build
 PLATFORM_DIR := $(BUILD)/platform/asap7
 SLICE := $(BUILD)/rxe_slice
 TOP := $(BUILD)/rxe_top
-PLACE_DENSITY ?= 0.65
+# Target density of global placement. The slice's is set just above its
+# starting utilization, which spreads the data path's multiplexers enough
+# for its horizontal layers.
+DENSITY_rxe_slice ?= 0.56
+DENSITY_rxe_top ?= 0.65
 PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
@@ -13,7 +18,7 @@ include tools/tools.mk
 	check-floorplan check-floorplan-top check-placed check-macro check-cases equivalence-slice flow-ci \
 	signoff-ci ci model clean FORCE
 
-all: detail-slice abstract grt-top
+all: final-slice abstract final-top
 
 # Stage databases and input records are kept between runs.
 .SECONDARY:
@@ -22,6 +27,9 @@ all: detail-slice abstract grt-top
 RTL_COMMON := rtl/common/rxe_pkg.sv $(filter-out rtl/common/rxe_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
 RTL_SLICE := $(RTL_COMMON) $(sort $(wildcard rtl/slice/*.sv))
 RTL_TOP := $(RTL_COMMON) $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+
+# OWN SIMULATIONS (scan shift, four-state)
+include tools/sims.mk
 
 # A stage runs again only when the content of its inputs changes: each
 # stage's .sum holds the hashes of its inputs and settings, and is rewritten
@@ -74,16 +82,25 @@ $(TOP)/synth/netlist.v: $(TOP)/synth/inputs.sum
 # LAYOUT STAGES
 # $(call stage,LEVEL) exports what every stage script reads.
 stage = LEVEL=$(1) PLATFORM=$(PLATFORM_DIR) BUILD=$(BUILD) SDC=constraints/$(1).func.sdc \
-	PLACE_DENSITY=$(PLACE_DENSITY)
+	PLACE_DENSITY=$(DENSITY_$(1))
 FLOW_COMMON := flow/common.tcl
 
 floorplan-slice: $(SLICE)/2_floorplan.odb
 place-slice: $(SLICE)/4_place.odb
 detail-slice: $(SLICE)/5_detail.odb
+cts-slice: $(SLICE)/6_cts.odb
+grt-slice: $(SLICE)/7_grt.odb
+route-slice: $(SLICE)/8_route.odb
+eco-slice: $(SLICE)/9_eco.odb
+final-slice: $(SLICE)/final/rxe_slice.gds
 floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/4_place.odb
 detail-top: $(TOP)/5_detail.odb
-grt-top: $(TOP)/6_grt.odb
+cts-top: $(TOP)/6_cts.odb
+grt-top: $(TOP)/7_grt.odb
+route-top: $(TOP)/8_route.odb
+eco-top: $(TOP)/9_eco.odb
+final-top: $(TOP)/final/rxe_top.gds
 
 $(SLICE)/2_floorplan.sum: $(SLICE)/synth/netlist.v flow/floorplan_slice.tcl $(FLOW_COMMON) \
 		constraints/rxe_slice.func.sdc constraints/rxe_slice.budgets.sdc FORCE
@@ -104,7 +121,7 @@ $(TOP)/2_floorplan.sum: $(TOP)/synth/netlist.v flow/floorplan_top.tcl $(FLOW_COM
 	$(call stage,$(notdir $*)) $(call pnr_stage,$(notdir $*),3_scan,flow/scan_swap.tcl)
 
 %/4_place.sum: %/3_scan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
-	$(call record_inputs,$(PLACE_DENSITY))
+	$(call record_inputs,$(DENSITY_$(notdir $*)))
 
 %/4_place.odb: %/4_place.sum
 	$(call stage,$(notdir $*)) $(call pnr_stage,$(notdir $*),4_place,flow/place.tcl)
@@ -115,22 +132,73 @@ $(TOP)/2_floorplan.sum: $(TOP)/synth/netlist.v flow/floorplan_top.tcl $(FLOW_COM
 %/5_detail.odb: %/5_detail.sum
 	$(call stage,$(notdir $*)) $(call pnr_stage,$(notdir $*),5_detail,flow/detail_place.tcl)
 
-$(TOP)/6_grt.sum: $(TOP)/5_detail.odb flow/grt_top.tcl $(FLOW_COMMON) FORCE
+# The top's tree is balanced to the slice's insertion delay, which its
+# fast and slow views give.
+$(SLICE)/6_cts.sum: $(SLICE)/5_detail.odb flow/cts.tcl $(FLOW_COMMON) FORCE
 	$(call record_inputs)
 
-$(TOP)/6_grt.odb: $(TOP)/6_grt.sum
-	$(call stage,rxe_top) $(call pnr_stage,rxe_top,6_grt,flow/grt_top.tcl)
+$(TOP)/6_cts.sum: $(TOP)/5_detail.odb flow/cts.tcl $(FLOW_COMMON) $(SLICE)/views/rxe_slice_FF.lib FORCE
+	$(call record_inputs)
+
+%/6_cts.odb: %/6_cts.sum
+	$(call stage,$(notdir $*)) $(call pnr_stage,$(notdir $*),6_cts,flow/cts.tcl)
+
+%/7_grt.sum: %/6_cts.odb flow/global_route.tcl flow/spine_cuts.tcl $(FLOW_COMMON) FORCE
+	$(call record_inputs)
+
+%/7_grt.odb: %/7_grt.sum
+	$(call stage,$(notdir $*)) $(call pnr_stage,$(notdir $*),7_grt,flow/global_route.tcl)
+
+%/8_route.sum: %/7_grt.odb flow/detail_route.tcl $(FLOW_COMMON) FORCE
+	$(call record_inputs)
+
+%/8_route.odb: %/8_route.sum
+	$(call stage,$(notdir $*)) $(call pnr_stage,$(notdir $*),8_route,flow/detail_route.tcl)
+
+# The last hold and setup misses on extracted wires are mended by an ECO
+# on the routed database.
+%/9_eco.sum: %/8_route.odb flow/eco.tcl $(FLOW_COMMON) FORCE
+	$(call record_inputs)
+
+%/9_eco.odb: %/9_eco.sum
+	$(call stage,$(notdir $*)) $(call pnr_stage,$(notdir $*),9_eco,flow/eco.tcl)
+
+%/9_final.sum: %/9_eco.odb flow/finish.tcl $(FLOW_COMMON) FORCE
+	$(call record_inputs)
+
+$(SLICE)/final/rxe_slice.odb: $(SLICE)/9_final.sum
+	$(call stage,rxe_slice) $(call pnr_stage,rxe_slice,9_final,flow/finish.tcl)
+
+$(TOP)/final/rxe_top.odb: $(TOP)/9_final.sum
+	$(call stage,rxe_top) $(call pnr_stage,rxe_top,9_final,flow/finish.tcl)
+
+# GDS
+# The cells' layouts come from the platform copy; the memories have none
+# and stay black boxes, and the top takes the slice's own GDS.
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+
+$(SLICE)/final/rxe_slice.gds: $(SLICE)/final/rxe_slice.odb flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(SLICE)/final/rxe_slice.def \
+		--lef $(CELL_LEF) --gds $(CELL_GDS) --black-box '^fakeram' --top rxe_slice --out $@
+
+$(TOP)/final/rxe_top.gds: $(TOP)/final/rxe_top.odb $(SLICE)/final/rxe_slice.gds flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(TOP)/final/rxe_top.def \
+		--lef $(CELL_LEF) $(SLICE)/views/rxe_slice.lef --gds $(CELL_GDS) $(SLICE)/final/rxe_slice.gds \
+		--top rxe_top --out $@
 
 # SLICE VIEWS
-# One corner a session, each from the placed slice.
+# One corner a session, each from the routed slice with extracted wires.
 abstract: $(SLICE)/views/rxe_slice.lef $(SLICE)/views/rxe_slice_SS.lib $(SLICE)/views/rxe_slice_TT.lib \
 	$(SLICE)/views/rxe_slice_FF.lib
 
-$(SLICE)/views.sum: $(SLICE)/5_detail.odb flow/abstract.tcl $(FLOW_COMMON) FORCE
+$(SLICE)/views.sum: $(SLICE)/final/rxe_slice.odb flow/abstract.tcl $(FLOW_COMMON) FORCE
 	$(call record_inputs)
 
 $(SLICE)/views/rxe_slice_%.lib: $(SLICE)/views.sum
-	$(call stage,rxe_slice) CORNER=$* $(call pnr_stage,rxe_slice,6_abstract_$*,flow/abstract.tcl)
+	$(call stage,rxe_slice) CORNER=$* $(call pnr_stage,rxe_slice,10_abstract_$*,flow/abstract.tcl)
 
 $(SLICE)/views/rxe_slice.lef: $(SLICE)/views/rxe_slice_SS.lib
 
@@ -142,10 +210,10 @@ power-sources: $(TOP)/2_floorplan.odb flow/power_sources.tcl
 
 # PICTURES
 images: $(SLICE)/5_detail.png $(TOP)/5_detail.png $(TOP)/2_floorplan.png $(SLICE)/2_floorplan.png \
-	$(TOP)/6_congestion.png
+	$(TOP)/7_congestion.png
 
-$(TOP)/6_congestion.png: $(TOP)/6_grt.odb flow/congestion_map.py
-	$(PYTHON) flow/congestion_map.py $(TOP)/reports/6_congestion.rpt $(TOP)/6_grt.def $@ $(SLICE)/views/rxe_slice.lef
+$(TOP)/7_congestion.png: $(TOP)/7_grt.odb flow/congestion_map.py
+	$(PYTHON) flow/congestion_map.py $(TOP)/reports/7_congestion.rpt $(TOP)/7_grt.def $@ $(SLICE)/views/rxe_slice.lef
 
 %.png: %.odb flow/image.tcl
 	LEVEL=$(notdir $(*D)) PLATFORM=$(PLATFORM_DIR) BUILD=$(BUILD) DEF=$*.def IMAGE=$@ \
@@ -208,7 +276,7 @@ early-top: $(TOP)/synth/netlist.v
 # failure fails the whole.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
 
-flow-ci: check-placed check-floorplan check-floorplan-top check-cases check-macro equivalence-slice
+flow-ci: check-placed check-floorplan check-floorplan-top check-cases check-macro equivalence-slice sim-cases
 
 signoff-ci:
 	signoff run signoff/rxe_slice.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff_ci/rxe_slice
