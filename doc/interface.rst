@@ -98,6 +98,12 @@ Framing rules, applied at the dispatcher:
      - The beat is stray. It is taken and dropped, and ``STRAY_BEATS`` counts
        it.
 
+The rules apply to messages of disabled and absent queues too, so every close
+counts in ``FRAMING_CLOSES`` and every stray beat in ``STRAY_BEATS``. A first
+beat that breaks a rule by itself (a last beat with a length over 64, or no
+last beat with a length of 64 or less) starts its message and closes it at
+once.
+
 A message closed with status framing completes like any other message: its
 writes issued so far are completed, an open scatter burst is finished with
 zero-strobe beats, and its completion carries status 4. The AXI write channel
@@ -397,7 +403,8 @@ run during it.
   reset are stray.
 * A register access in progress ends with ``reg_error`` high if it was not yet
   acknowledged. After the reset the core side ignores ``reg_req`` until it has
-  seen it low, so an access is never acknowledged twice.
+  seen it low, so an access is never acknowledged twice. A request raised
+  while the core is in reset waits until the reset ends and then runs.
 
 ``cfg_rst_n`` alone:
 
@@ -405,7 +412,8 @@ run during it.
   An access that had reached the core side completes there (a write takes
   effect), and its acknowledge is discarded.
 * After the reset, ``reg_ack`` stays low and a new request waits until the core
-  side has finished the old access.
+  side has finished the old access. A ``reg_req`` still high when the reset
+  ends is taken as a new access.
 * Core traffic is not affected.
 
 Write ordering and release
@@ -446,9 +454,24 @@ A completion is written only when all of the following hold:
 * the completion of every older message of the queue has been issued.
 
 Completions of one queue are written in sequence order. Writes of a younger
-message may be issued before an older message's completion. Queues are
-independent: a queue whose host does not read its ring loses its own new
-messages and holds up no other queue.
+message may be issued before an older message's completion. A queue whose
+host does not read its ring loses its own new messages and holds up no other
+queue. A queue whose write responses are slow can fill its message room, and
+then holds up its slice's input for about one response latency (see above).
+
+Each queue counts the writes it issues and the responses it receives on its
+ID, completions included, in counters of 8 bits. A message stores the issue
+count at its final inline or scatter write, or at its last beat when it has
+none. It is released once it has been received (or closed by framing), its
+final write has been issued, and the response count has reached or passed
+the stored count, compared modulo 256. A queue never has more than 16 writes
+outstanding, which keeps the compare within half the counter range. The
+received mark and the final write may come in either order. A slice releases
+at most one completion per cycle, and the order between its queues is free.
+
+Writes outstanding at a core reset are forgotten by both ends of the link.
+Their data may or may not reach host memory, and the driver restarts its
+rings after the reset.
 
 Completion entry
 ~~~~~~~~~~~~~~~~
@@ -509,10 +532,12 @@ The split point is sampled at the first beat.
 Latency
 ~~~~~~~
 
-On an idle engine with AXI ready high, the completion of a message of 32 B or
-less is presented at the AXI port (AW and W valid) at the 12th rising edge
-after the edge that takes its single beat at ``pkt_*``, and never later than
-the 13th.
+Edge 0 is the rising edge of ``core_clk`` at which ``pkt_valid`` and
+``pkt_ready`` are both high for the message's single beat. On an idle engine
+with AXI ready high, the completion of a message of 32 B or less has
+``axi_awvalid`` and ``axi_wvalid`` high from edge 11 on, and never later than
+edge 13. (The plan's latency table counts from the edge that launches the
+beat, one earlier, and gives 12.)
 
 Throughput
 ~~~~~~~~~~
@@ -529,6 +554,10 @@ Requests that meet
 
    * - Requests
      - Outcome
+   * - A message's final write and its received mark
+     - Either order; the release waits for both
+   * - A first beat and a full message room of its queue
+     - The beat waits in the slice's input buffer
    * - Two messages of one queue
      - Writes may interleave; completions follow sequence order
    * - Messages of different queues
