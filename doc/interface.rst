@@ -99,13 +99,16 @@ Framing rules, applied at the dispatcher:
        it.
 
 The rules apply to messages of disabled and absent queues too, so every close
-counts in ``FRAMING_CLOSES`` and every stray beat in ``STRAY_BEATS``. A first
+counts in ``FRAMING_CLOSES`` and every stray beat in ``STRAY_BEATS``. A stray
+beat is one that arrives with no message open; the closing beat of a message
+is never stray. A first
 beat that breaks a rule by itself (a last beat with a length over 64, or no
 last beat with a length of 64 or less) starts its message and closes it at
 once.
 
-A message closed with status framing completes like any other message: its
-writes issued so far are completed, an open scatter burst is finished with
+A message closed with status framing completes like any other message: every
+byte of the beats taken before the closing beat is written (the realigner's
+residue included), an open scatter burst is finished with
 zero-strobe beats, and its completion carries status 4. The AXI write channel
 is never left inside a burst.
 
@@ -163,7 +166,11 @@ last of which has ``fill_last`` set. An entry of length 0 is legal and takes
 no bytes. A descriptor is posted, and can be used by a message, only once its
 ``fill_last`` entry is in the cache, so a message never starts on a partly
 loaded descriptor. A fifth entry without ``fill_last`` closes the descriptor
-as if it had been set on the fourth, and the fifth starts a new one.
+as if it had been set on the fourth, and the fifth starts a new one, so a
+fourth entry without ``fill_last`` is posted only when the fifth arrives. This
+holds for a descriptor that is being dropped too. One report on
+``fill_free_*`` may cover dropped entries and freed slots together, and the
+order of reports is free.
 
 The fetcher must keep at most one cache share of unreturned entries per queue
 in the engine. Every cache slot that the engine frees is returned
@@ -403,7 +410,8 @@ run during it.
   reset are stray.
 * A register access in progress ends with ``reg_error`` high if it was not yet
   acknowledged. After the reset the core side ignores ``reg_req`` until it has
-  seen it low, so an access is never acknowledged twice. A request raised
+  seen it low (a low ``reg_req`` sampled during the reset counts), so an access
+  is never acknowledged twice. A request raised
   while the core is in reset waits until the reset ends and then runs.
 
 ``cfg_rst_n`` alone:
@@ -632,7 +640,8 @@ Top registers
      - RW (clear)
      - Messages closed by the framing rules
 
-Writing any value to a counter clears it.
+Writing any value to a counter clears it. Enable bits of absent queues are
+stored and read back, and enable nothing.
 
 Queue registers
 ~~~~~~~~~~~~~~~
