@@ -801,8 +801,16 @@ the enable of the write-request output register (``wr_pull``).
    * - ``wr_request``
      - out
      - 1
-     - A write is ready to start
+     - A write is offered
    * - ``wr_request_beats``
+     - out
+     - 4
+     - Beats of that write (1 to 8)
+   * - ``wr_more``
+     - out
+     - 1
+     - A write is ready behind the offered single-beat write
+   * - ``wr_more_beats``
      - out
      - 4
      - Beats of that write (1 to 8)
@@ -871,20 +879,38 @@ Freed cache slots are reported by slot: the top asserts ``free_grant`` to one
 slice at a time in turn, and that slice answers in the next cycle with at most
 one report. The top forwards it to ``fill_free_*``.
 
-The write-request stream is pulled by the top. A slice raises ``wr_request``
-with ``wr_request_beats`` when it can deliver the first beat of a write on a
-pull, and holds both until the top pulls that write's first beat. The top
-pulls one beat at a time: a pull registered at edge ``p`` makes the slice load
-its write-request register at edge ``p + 1``, with ``wr_valid`` high and the
-next beat of the write, or low when a scatter beat has not arrived yet. The
-top never has more pulls outstanding for a slice than beats remaining in its
-write, and re-pulls a beat that came back empty. The slice updates
-``wr_request`` at the edge at which it answers a pull, so the top ignores a
-slice's request in the cycle after it pulls the final beat of that slice's
-write. The first pull after ``wr_request`` starts the write; a slice that has
-no write in progress and no request answers a pull with ``wr_valid`` low. A
-slice raises ``wr_request`` for a single-beat write at the edge that launches
-its staging read, two edges before the beat is ready, so an uncontended
+The write-request stream is pulled by the top, one beat at a time. A pull
+registered at edge ``p`` makes the slice load its write-request register at
+edge ``p + 1``, with ``wr_valid`` high and the next beat of its writes, or low
+when that beat has not yet reached the slice's scatter queue. The first beat of
+a scatter write may come back empty as well. The top re-pulls every beat that
+came back empty, and never has more pulls outstanding for a slice than beats
+left in the writes that it has started there. A slice answers a pull with
+``wr_valid`` low when it has no write started and none offered.
+
+A slice offers a write by raising ``wr_request`` with ``wr_request_beats``, and
+holds both until the write starts. A pull starts the offered write when the
+slice has loaded every beat of its earlier writes, and it loads the first beat
+of the new write. The top sends that pull only after its pulls for every
+earlier beat, and the rules below for offering early make sure that both ends
+agree on which pull starts the write. The slice updates ``wr_request`` at the
+edge at which it answers the starting pull, so the top does not use
+``wr_request`` in the cycle after that pull.
+
+While one write is pulled, the slice may already offer the next one, but only
+from the edge at which every beat of the current write that is not yet loaded
+is in its scatter queue. The top may then start the next write with the pull
+that follows the final pull of the current write, so a slice's writes can
+follow each other with no gap.
+
+In the cycle after a starting pull, ``wr_more`` and ``wr_more_beats`` stand in
+for the slice's request. A slice raises ``wr_more`` only while the offered
+write is a single beat that loads on its starting pull (a staged write, or a
+scatter beat already in the queue) and a second write is ready behind it. When
+the offered write starts, the second write becomes the offered one.
+
+A slice raises ``wr_request`` for a staged write at the edge that launches its
+staging read, two edges before the beat is ready, so an uncontended
 completion is pulled at edge 8 and loaded at edge 9 of the latency budget.
 
 Write responses reach the slice one per cycle at most, and the slice accepts

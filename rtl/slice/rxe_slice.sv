@@ -44,6 +44,8 @@ module rxe_slice
   // WRITE REQUESTS
   output logic          wr_request,
   output logic [3:0]    wr_request_beats,
+  output logic          wr_more,
+  output logic [3:0]    wr_more_beats,
   input  logic          wr_pull,
   output logic          wr_valid,
   output logic          wr_start,
@@ -144,6 +146,7 @@ module rxe_slice
   logic [15:0]   produced [Q];
   logic [Q-1:0]  completion_ready;
   logic [Q-1:0]  completion_error;
+  logic [Q-1:0]  completion_payload;
   logic [Q-1:0]  data_head_valid;
   logic [SB-1:0] data_head [Q];
   logic [Q-1:0]  tag_space;
@@ -154,10 +157,12 @@ module rxe_slice
   logic [3:0]    done_queue;
   logic [SB-1:0] done_slot;
   logic [7:0]    done_writes;
+  logic          done_payload;
   logic          overrun;
   logic [3:0]    overrun_queue;
   logic          fill_drop;
   logic [3:0]    fill_drop_queue;
+  logic [2:0]    fill_drop_count;
   logic          stray;
 
   logic [Q-1:0]  commit;
@@ -167,21 +172,19 @@ module rxe_slice
   logic [3:0]    lookup_queue;
   logic          cache_head_valid;
   logic          cache_head_wait;
-  logic [63:0]   cache_head_address;
-  logic [16:0]   cache_head_length;
-  logic [2:0]    cache_head_entries;
-  logic [CB-1:0] cache_head_next;
+  logic [63:0]   queue_head_address [Q];
+  logic [16:0]   queue_head_length [Q];
+  logic [2:0]    queue_head_entries [Q];
+  logic [CB-1:0] queue_head_following [Q];
   logic          take;
+  logic [3:0]    take_queue;
+  logic [2:0]    take_entries;
 
   logic          scatter_start;
   logic [3:0]    scatter_queue;
   logic [SB-1:0] scatter_slot;
   logic [15:0]   scatter_length;
   logic [15:0]   scatter_offset;
-  logic [63:0]   scatter_entry_address;
-  logic [16:0]   scatter_entry_length;
-  logic [2:0]    scatter_entries;
-  logic [CB-1:0] scatter_next_entry;
   logic          scatter_finish;
   logic          scatter_busy;
   logic          scatter_beat_valid;
@@ -223,8 +226,10 @@ module rxe_slice
   logic [255:0]  staging_write_data;
   logic          staging_write_grant;
   logic          staging_write_first;
+  logic          rows_wanted;
   logic          staging_read_busy;
   logic          launch;
+  logic          launch_single;
   logic [7:0]    launch_row;
   logic [511:0]  staged_data;
 
@@ -252,18 +257,13 @@ module rxe_slice
   logic [63:0]   scatter_head_address;
   logic [2:0]    scatter_head_length;
   logic [3:0]    scatter_head_queue;
-  logic [SB-1:0] scatter_head_slot;
-  logic          scatter_next_valid;
-  logic          scatter_next_start;
-  logic [2:0]    scatter_next_length;
-  logic [3:0]    scatter_next_queue;
-  logic [SB-1:0] scatter_next_slot;
+  logic [1:0]    scatter_count;
+  logic          scatter_arrive;
   logic          scatter_pop;
-  logic          scatter_arrive_valid;
-  logic          scatter_arrive_start;
-  logic [2:0]    scatter_arrive_length;
-  logic [3:0]    scatter_arrive_queue;
-  logic [SB-1:0] scatter_arrive_slot;
+  logic          burst_valid;
+  logic [2:0]    burst_length;
+  logic [3:0]    burst_queue;
+  logic [SB-1:0] burst_slot;
 
   // CLASSIFY
   rxe_slice_classify u_classify (
@@ -292,25 +292,17 @@ module rxe_slice
     .done_queue            (done_queue),
     .done_slot             (done_slot),
     .done_writes           (done_writes),
+    .done_payload          (done_payload),
     .overrun               (overrun),
     .overrun_queue         (overrun_queue),
     .lookup_queue          (lookup_queue),
     .head_valid            (cache_head_valid),
     .head_wait             (cache_head_wait),
-    .head_address          (cache_head_address),
-    .head_length           (cache_head_length),
-    .head_entries          (cache_head_entries),
-    .head_next             (cache_head_next),
-    .take                  (take),
     .scatter_start         (scatter_start),
     .scatter_queue         (scatter_queue),
     .scatter_slot          (scatter_slot),
     .scatter_length        (scatter_length),
     .scatter_offset        (scatter_offset),
-    .scatter_entry_address (scatter_entry_address),
-    .scatter_entry_length  (scatter_entry_length),
-    .scatter_entries       (scatter_entries),
-    .scatter_next_entry    (scatter_next_entry),
     .scatter_finish        (scatter_finish),
     .scatter_busy          (scatter_busy),
     .scatter_beat_valid    (scatter_beat_valid),
@@ -333,6 +325,7 @@ module rxe_slice
     .write_row             (staging_write_row),
     .write_data            (staging_write_data),
     .write_first           (staging_write_first),
+    .rows_wanted           (rows_wanted),
     .write_grant           (staging_write_grant),
     .read_busy             (staging_read_busy)
   );
@@ -346,10 +339,6 @@ module rxe_slice
     .start_slot          (scatter_slot),
     .start_length        (scatter_length),
     .start_offset        (scatter_offset),
-    .start_entry_address (scatter_entry_address),
-    .start_entry_length  (scatter_entry_length),
-    .start_entries       (scatter_entries),
-    .start_next_entry    (scatter_next_entry),
     .finish              (scatter_finish),
     .busy                (scatter_busy),
     .beat_valid          (scatter_beat_valid),
@@ -362,6 +351,13 @@ module rxe_slice
     .entries_used        (scatter_entries_used),
     .overflow            (scatter_overflow),
     .bursts              (scatter_bursts),
+    .head_address        (queue_head_address),
+    .head_length         (queue_head_length),
+    .head_entries        (queue_head_entries),
+    .head_following      (queue_head_following),
+    .take                (take),
+    .take_queue          (take_queue),
+    .take_entries        (take_entries),
     .read_request        (entry_read_request),
     .read_address        (entry_read_address),
     .read_valid          (entry_read_valid),
@@ -415,18 +411,13 @@ module rxe_slice
     .head_address    (scatter_head_address),
     .head_length     (scatter_head_length),
     .head_queue      (scatter_head_queue),
-    .head_slot       (scatter_head_slot),
-    .next_valid      (scatter_next_valid),
-    .next_start      (scatter_next_start),
-    .next_length     (scatter_next_length),
-    .next_queue      (scatter_next_queue),
-    .next_slot       (scatter_next_slot),
-    .arrive_valid    (scatter_arrive_valid),
-    .arrive_start    (scatter_arrive_start),
-    .arrive_length   (scatter_arrive_length),
-    .arrive_queue    (scatter_arrive_queue),
-    .arrive_slot     (scatter_arrive_slot),
-    .pop             (scatter_pop)
+    .count           (scatter_count),
+    .arrive          (scatter_arrive),
+    .pop             (scatter_pop),
+    .burst_valid     (burst_valid),
+    .burst_length    (burst_length),
+    .burst_queue     (burst_queue),
+    .burst_slot      (burst_slot)
   );
 
   // SCATTER-ENTRY CACHE
@@ -441,14 +432,17 @@ module rxe_slice
     .entry_credit       (entry_credit),
     .drop_valid         (fill_drop),
     .drop_queue         (fill_drop_queue),
+    .drop_count         (fill_drop_count),
     .lookup_queue       (lookup_queue),
     .head_valid         (cache_head_valid),
     .head_wait          (cache_head_wait),
-    .head_address       (cache_head_address),
-    .head_length        (cache_head_length),
-    .head_entries       (cache_head_entries),
-    .head_next          (cache_head_next),
+    .head_address       (queue_head_address),
+    .head_length        (queue_head_length),
+    .head_entries       (queue_head_entries),
+    .head_following     (queue_head_following),
     .take               (take),
+    .take_queue         (take_queue),
+    .take_entries       (take_entries),
     .read_request       (entry_read_request),
     .read_address       (entry_read_address),
     .read_valid         (entry_read_valid),
@@ -485,108 +479,111 @@ module rxe_slice
 
   // STAGING
   rxe_slice_staging u_staging (
-    .clk         (core_clk),
-    .rst         (rst),
-    .scan_en     (scan_en),
-    .write_valid (staging_write),
-    .write_row   (staging_write_row),
-    .write_data  (staging_write_data),
-    .write_grant (staging_write_grant),
-    .read_busy   (staging_read_busy),
-    .launch      (launch),
-    .launch_row  (launch_row),
-    .staged_data (staged_data)
+    .clk           (core_clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .write_valid   (staging_write),
+    .write_row     (staging_write_row),
+    .write_data    (staging_write_data),
+    .write_grant   (staging_write_grant),
+    .read_busy     (staging_read_busy),
+    .launch        (launch),
+    .launch_single (launch_single),
+    .launch_row    (launch_row),
+    .staged_data   (staged_data)
   );
 
   // ORDERING TRACKER
   rxe_slice_tracker u_tracker (
-    .clk               (core_clk),
-    .rst               (rst),
-    .alloc             (alloc),
-    .alloc_queue       (alloc_queue),
-    .done              (done),
-    .done_queue        (done_queue),
-    .done_slot         (done_slot),
-    .done_writes       (done_writes),
-    .commit            (commit),
-    .commit_slot       (commit_slot),
-    .commit_completion (commit_completion),
-    .response          (response),
-    .response_queue    (response_queue),
-    .response_error    (response_error),
-    .stray             (stray),
-    .started           (started),
-    .produced          (produced),
-    .completion_ready  (completion_ready),
-    .completion_error  (completion_error),
-    .data_head_valid   (data_head_valid),
-    .data_head         (data_head),
-    .tag_space         (tag_space)
+    .clk                (core_clk),
+    .rst                (rst),
+    .alloc              (alloc),
+    .alloc_queue        (alloc_queue),
+    .done               (done),
+    .done_queue         (done_queue),
+    .done_slot          (done_slot),
+    .done_writes        (done_writes),
+    .done_payload       (done_payload),
+    .commit             (commit),
+    .commit_slot        (commit_slot),
+    .commit_completion  (commit_completion),
+    .response           (response),
+    .response_queue     (response_queue),
+    .response_error     (response_error),
+    .stray              (stray),
+    .started            (started),
+    .produced           (produced),
+    .completion_ready   (completion_ready),
+    .completion_error   (completion_error),
+    .completion_payload (completion_payload),
+    .data_head_valid    (data_head_valid),
+    .data_head          (data_head),
+    .tag_space          (tag_space)
   );
 
   // WRITE REQUEST STREAM
   rxe_slice_writer u_writer (
-    .clk               (core_clk),
-    .rst               (rst),
-    .scan_en           (scan_en),
-    .slice_id          (slice_number),
-    .completion_ready  (completion_ready),
-    .completion_error  (completion_error),
-    .data_head_valid   (data_head_valid),
-    .data_head         (data_head),
-    .tag_space         (tag_space),
-    .produced          (produced),
-    .commit            (commit),
-    .commit_slot       (commit_slot),
-    .commit_completion (commit_completion),
-    .inline_ready      (inline_ready),
-    .inline_slot       (inline_slot),
-    .inline_piece      (inline_piece),
-    .inline_last_lane  (inline_last_lane),
-    .inline_pair       (inline_pair),
-    .inline_pop        (inline_pop),
-    .inline_pop_queue  (inline_pop_queue),
-    .ring_size         (ring_size),
-    .ring_base         (ring_base),
-    .inline_base       (inline_base),
-    .launch_hold       (staging_write_first),
-    .launch            (launch),
-    .launch_row        (launch_row),
-    .staged_data       (staged_data),
-    .head_valid        (scatter_head_valid),
-    .head_data         (scatter_head_data),
-    .head_first_lane   (scatter_head_first_lane),
-    .head_last_lane    (scatter_head_last_lane),
-    .head_none         (scatter_head_none),
-    .head_start        (scatter_head_start),
-    .head_address      (scatter_head_address),
-    .head_length       (scatter_head_length),
-    .head_queue        (scatter_head_queue),
-    .head_slot         (scatter_head_slot),
-    .next_valid        (scatter_next_valid),
-    .next_start        (scatter_next_start),
-    .next_length       (scatter_next_length),
-    .next_queue        (scatter_next_queue),
-    .next_slot         (scatter_next_slot),
-    .arrive_valid      (scatter_arrive_valid),
-    .arrive_start      (scatter_arrive_start),
-    .arrive_length     (scatter_arrive_length),
-    .arrive_queue      (scatter_arrive_queue),
-    .arrive_slot       (scatter_arrive_slot),
-    .pop               (scatter_pop),
-    .wr_request        (wr_request),
-    .wr_request_beats  (wr_request_beats),
-    .wr_pull           (wr_pull),
-    .wr_valid          (wr_valid),
-    .wr_start          (wr_start),
-    .wr_id             (wr_id),
-    .wr_addr           (wr_addr),
-    .wr_len            (wr_len),
-    .wr_data           (wr_data),
-    .wr_byte_first     (wr_byte_first),
-    .wr_byte_last      (wr_byte_last),
-    .wr_byte_none      (wr_byte_none),
-    .wr_last           (wr_last)
+    .clk                (core_clk),
+    .rst                (rst),
+    .scan_en            (scan_en),
+    .slice_id           (slice_number),
+    .completion_ready   (completion_ready),
+    .completion_error   (completion_error),
+    .completion_payload (completion_payload),
+    .data_head_valid    (data_head_valid),
+    .data_head          (data_head),
+    .tag_space          (tag_space),
+    .produced           (produced),
+    .commit             (commit),
+    .commit_slot        (commit_slot),
+    .commit_completion  (commit_completion),
+    .inline_ready       (inline_ready),
+    .inline_slot        (inline_slot),
+    .inline_piece       (inline_piece),
+    .inline_last_lane   (inline_last_lane),
+    .inline_pair        (inline_pair),
+    .inline_pop         (inline_pop),
+    .inline_pop_queue   (inline_pop_queue),
+    .ring_size          (ring_size),
+    .ring_base          (ring_base),
+    .inline_base        (inline_base),
+    .launch_hold        (staging_write_first),
+    .rows_wanted        (rows_wanted),
+    .launch             (launch),
+    .launch_single      (launch_single),
+    .launch_row         (launch_row),
+    .staged_data        (staged_data),
+    .head_valid         (scatter_head_valid),
+    .head_data          (scatter_head_data),
+    .head_first_lane    (scatter_head_first_lane),
+    .head_last_lane     (scatter_head_last_lane),
+    .head_none          (scatter_head_none),
+    .head_start         (scatter_head_start),
+    .head_address       (scatter_head_address),
+    .head_length        (scatter_head_length),
+    .head_queue         (scatter_head_queue),
+    .queue_count        (scatter_count),
+    .arrive             (scatter_arrive),
+    .pop                (scatter_pop),
+    .burst_valid        (burst_valid),
+    .burst_length       (burst_length),
+    .burst_queue        (burst_queue),
+    .burst_slot         (burst_slot),
+    .wr_request         (wr_request),
+    .wr_request_beats   (wr_request_beats),
+    .wr_more            (wr_more),
+    .wr_more_beats      (wr_more_beats),
+    .wr_pull            (wr_pull),
+    .wr_valid           (wr_valid),
+    .wr_start           (wr_start),
+    .wr_id              (wr_id),
+    .wr_addr            (wr_addr),
+    .wr_len             (wr_len),
+    .wr_data            (wr_data),
+    .wr_byte_first      (wr_byte_first),
+    .wr_byte_last       (wr_byte_last),
+    .wr_byte_none       (wr_byte_none),
+    .wr_last            (wr_last)
   );
 
   // REGISTERS
@@ -605,6 +602,7 @@ module rxe_slice
     .overrun_queue   (overrun_queue),
     .fill_drop       (fill_drop),
     .fill_drop_queue (fill_drop_queue),
+    .fill_drop_count (fill_drop_count),
     .stray           (stray),
     .started         (started),
     .produced        (produced),

@@ -18,16 +18,23 @@ module rxe_slice_cache
   output logic           entry_credit,
   output logic           drop_valid,
   output logic [3:0]     drop_queue,
+  output logic [2:0]     drop_count,
 
   // HEAD DESCRIPTOR OF THE LOOKUP QUEUE
   input  logic [3:0]     lookup_queue,
   output logic           head_valid,
   output logic           head_wait,
-  output logic [63:0]    head_address,
-  output logic [16:0]    head_length,
-  output logic [2:0]     head_entries,
-  output logic [CB-1:0]  head_next,
+
+  // HEAD ENTRY OF EACH QUEUE
+  output logic [63:0]    head_address [QUEUES_PER_SLICE],
+  output logic [16:0]    head_length [QUEUES_PER_SLICE],
+  output logic [2:0]     head_entries [QUEUES_PER_SLICE],
+  output logic [CB-1:0]  head_following [QUEUES_PER_SLICE],
+
+  // DESCRIPTOR COMMIT
   input  logic           take,
+  input  logic [3:0]     take_queue,
+  input  logic [2:0]     take_entries,
 
   // SCATTER ENGINE READS
   input  logic           read_request,
@@ -51,6 +58,7 @@ module rxe_slice_cache
   localparam int SHARE = ENTRIES_PER_QUEUE;
   localparam int UB = $clog2(SHARE + 1);
   localparam int SLOTS = Q * SHARE;
+  localparam logic [2:0] MOST = 3'(MAX_ENTRIES_PER_DESCRIPTOR);
 
   // FILL BUFFER
   logic         fill_valid;
@@ -91,7 +99,9 @@ module rxe_slice_cache
   logic [63:0]    head_entry_address [Q];
   logic [16:0]    head_entry_length [Q];
   logic [SLOTS-1:0] last_flag;
-  logic [5:0]     pending_free [Q];
+  logic [Q-1:0]   dropping;                       // later entries of a dropped descriptor
+  logic [2:0]     dropped_entries [Q];            // entries of that descriptor dropped so far
+  logic [6:0]     pending_free [Q];
 
   function automatic logic [CB-1:0] step(input logic [CB-1:0] index, input int amount);
     int sum;
@@ -114,19 +124,29 @@ module rxe_slice_cache
   assign lookup_present = (int'(lookup_queue) < Q);
   assign head_valid = lookup_present & head_loaded[lookup];
   assign head_wait = lookup_present & !head_loaded[lookup] & (posted[lookup] != '0);
-  assign head_address = head_entry_address[lookup];
-  assign head_length = head_entry_length[lookup];
 
-  always_comb begin
-    head_entries = 3'd4;
-    for (int index = 3; index >= 0; index--) begin
-      if (last_flag[cache_row(lookup_queue, step(head_slot[lookup], index))]) begin
-        head_entries = 3'(index + 1);
+  // HEAD DESCRIPTOR SIZE
+  // The entry count is registered per queue. It lags a take by one cycle, but
+  // the head is not loaded again until two cycles after a take.
+  logic [2:0] head_count [Q];
+
+  always_ff @(posedge clk) begin
+    for (int queue = 0; queue < Q; queue++) begin
+      head_count[queue] <= MOST;
+      for (int index = MAX_ENTRIES_PER_DESCRIPTOR - 1; index >= 0; index--) begin
+        if (last_flag[cache_row(4'(queue), step(head_slot[queue], index))]) begin
+          head_count[queue] <= 3'(index + 1);
+        end
       end
     end
   end
 
-  assign head_next = step(head_slot[lookup], 1);
+  for (genvar queue = 0; queue < Q; queue++) begin : g_head_out
+    assign head_address[queue] = head_entry_address[queue];
+    assign head_length[queue] = head_entry_length[queue];
+    assign head_entries[queue] = head_count[queue];
+    assign head_following[queue] = step(head_slot[queue], 1);
+  end
 
   // PORT ARBITRATION
   logic          prefetch_needed;
@@ -135,6 +155,9 @@ module rxe_slice_cache
   logic          do_prefetch;
   logic          fill_present;
   logic          fill_full;
+  logic          fill_rest;
+  logic          five_entries;
+  logic [2:0]    held_entries;
   logic          do_fill_write;
   logic          do_fill_drop;
   logic [QB-1:0] fill_index;
@@ -153,15 +176,20 @@ module rxe_slice_cache
   assign fill_index = QB'(fill_queue);
   assign fill_present = (int'(fill_queue) < Q);
   assign fill_full = (used[fill_index] == UB'(SHARE));
+  assign fill_rest = dropping[fill_index] & (dropped_entries[fill_index] != MOST);
+  assign five_entries = (open_entries[fill_index] == MOST);
+  assign held_entries = five_entries ? 3'd0 : open_entries[fill_index];
 
   assign do_engine_read = read_request;
   assign do_prefetch = !read_request & prefetch_needed;
-  assign do_fill_drop = fill_valid & (!fill_present | fill_full);
-  assign do_fill_write = fill_valid & fill_present & !fill_full & !read_request & !prefetch_needed;
+  assign do_fill_drop = fill_valid & (!fill_present | fill_rest | fill_full);
+  assign do_fill_write = fill_valid & fill_present & !fill_rest & !fill_full & !read_request & !prefetch_needed;
   assign fill_pop = do_fill_drop | do_fill_write;
 
+  // A drop for a full share also drops the entries of its descriptor already held.
   assign drop_valid = do_fill_drop & fill_present;
   assign drop_queue = fill_queue;
+  assign drop_count = fill_rest ? 3'd1 : held_entries + 3'd1;
 
   // MACROS
   logic        ram_enable;
@@ -237,27 +265,43 @@ module rxe_slice_cache
   end
 
   // FREE REPORT CANDIDATE
+  // Queues take turns, and a report carries at most 32 slots.
   logic          candidate_valid;
   logic [3:0]    candidate_queue;
   logic [5:0]    candidate_count;
   logic          candidate_found;
   logic [QB-1:0] candidate_index;
+  logic [6:0]    candidate_pending;
+  logic [5:0]    candidate_take;
+  logic [QB-1:0] candidate_turn;
 
   always_comb begin
+    logic          upper_found;
+    logic [QB-1:0] upper_index;
+
     candidate_found = 1'b0;
     candidate_index = '0;
+    upper_found = 1'b0;
+    upper_index = '0;
     for (int queue = Q - 1; queue >= 0; queue--) begin
       if (pending_free[queue] != '0) begin
         candidate_found = 1'b1;
         candidate_index = QB'(queue);
+        if (QB'(queue) >= candidate_turn) begin
+          upper_found = 1'b1;
+          upper_index = QB'(queue);
+        end
       end
+    end
+    if (upper_found) begin
+      candidate_index = upper_index;
     end
   end
 
-  // STATE UPDATE
-  logic          five_entries;
-  assign five_entries = (open_entries[fill_index] == 3'd4);
+  assign candidate_pending = pending_free[candidate_index];
+  assign candidate_take = (candidate_pending > 7'd32) ? 6'd32 : candidate_pending[5:0];
 
+  // STATE UPDATE
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int queue = 0; queue < Q; queue++) begin
@@ -270,6 +314,7 @@ module rxe_slice_cache
       end
       head_loaded <= '0;
       head_pending <= '0;
+      dropping <= '0;
       last_flag <= '0;
       entry_credit <= 1'b0;
       read_valid <= 1'b0;
@@ -278,6 +323,7 @@ module rxe_slice_cache
       candidate_valid <= 1'b0;
       candidate_queue <= '0;
       candidate_count <= '0;
+      candidate_turn <= '0;
       free_valid <= 1'b0;
       free_queue <= '0;
       free_count <= '0;
@@ -298,43 +344,61 @@ module rxe_slice_cache
       for (int queue = 0; queue < Q; queue++) begin
         logic [UB-1:0] used_next;
         logic [UB-1:0] posted_next;
-        logic [5:0]    pending_next;
+        logic [6:0]    pending_next;
+        logic          filled;
 
         used_next = used[queue];
         posted_next = posted[queue];
         pending_next = pending_free[queue];
+        filled = fill_pop & fill_present & (fill_index == QB'(queue));
 
-        if (take & (lookup == QB'(queue))) begin
+        if (take & (take_queue == 4'(queue))) begin
           posted_next = posted_next - 1'b1;
-          head_slot[queue] <= step(head_slot[queue], int'(head_entries));
+          head_slot[queue] <= step(head_slot[queue], int'(take_entries));
           head_loaded[queue] <= 1'b0;
         end
 
         if (release_valid & (release_queue == 4'(queue))) begin
           used_next = used_next - UB'(release_count);
-          pending_next = pending_next + release_count;
+          pending_next = pending_next + 7'(release_count);
         end
 
-        if (fill_pop & fill_present & (fill_index == QB'(queue))) begin
-          if (do_fill_write) begin
-            used_next = used_next + 1'b1;
-            write_slot[queue] <= step(write_slot[queue], 1);
-            posted_next = posted_next + UB'(five_entries) + UB'(fill_last);
-            if (fill_last) begin
-              open_entries[queue] <= 3'd0;
-            end else if (five_entries) begin
-              open_entries[queue] <= 3'd1;
-            end else begin
-              open_entries[queue] <= open_entries[queue] + 3'd1;
-            end
-          end else if (fill_last & (open_entries[queue] != 3'd0)) begin
-            posted_next = posted_next + 1'b1;
+        // A fifth entry posts the four before it, whether it is written or dropped.
+        if (filled & do_fill_write) begin
+          used_next = used_next + 1'b1;
+          write_slot[queue] <= step(write_slot[queue], 1);
+          posted_next = posted_next + UB'(five_entries) + UB'(fill_last);
+          dropping[queue] <= 1'b0;
+          if (fill_last) begin
             open_entries[queue] <= 3'd0;
+          end else if (five_entries) begin
+            open_entries[queue] <= 3'd1;
+          end else begin
+            open_entries[queue] <= open_entries[queue] + 3'd1;
           end
         end
 
+        if (filled & do_fill_drop & fill_rest) begin
+          pending_next = pending_next + 7'd1;
+          dropped_entries[queue] <= dropped_entries[queue] + 3'd1;
+          if (fill_last) begin
+            dropping[queue] <= 1'b0;
+          end
+        end
+
+        // The held entries go back to the free end of the ring.
+        if (filled & do_fill_drop & !fill_rest) begin
+          used_next = used_next - UB'(held_entries);
+          write_slot[queue] <= step(write_slot[queue], SHARE - int'(held_entries));
+          posted_next = posted_next + UB'(five_entries);
+          pending_next = pending_next + 7'(held_entries) + 7'd1;
+          open_entries[queue] <= 3'd0;
+          dropping[queue] <= !fill_last;
+          dropped_entries[queue] <= held_entries + 3'd1;
+        end
+
         if (!candidate_valid & candidate_found & (candidate_index == QB'(queue))) begin
-          pending_next = pending_next - pending_free[queue];
+          pending_next = pending_next - 7'(candidate_take);
         end
 
         used[queue] <= used_next;
@@ -342,21 +406,19 @@ module rxe_slice_cache
         pending_free[queue] <= pending_next;
       end
 
-      // A descriptor closes on its last entry, on a fifth entry, or on a dropped last entry.
+      // A descriptor closes on its last entry or on a fifth entry.
       if (do_fill_write) begin
         last_flag[cache_row(fill_queue, write_slot[fill_index])] <= fill_last;
-        if (five_entries) begin
-          last_flag[cache_row(fill_queue, step(write_slot[fill_index], SHARE - 1))] <= 1'b1;
-        end
       end
-      if (do_fill_drop & fill_present & fill_last & (open_entries[fill_index] != 3'd0)) begin
+      if (fill_pop & fill_present & !fill_rest & five_entries) begin
         last_flag[cache_row(fill_queue, step(write_slot[fill_index], SHARE - 1))] <= 1'b1;
       end
 
       if (!candidate_valid & candidate_found) begin
         candidate_valid <= 1'b1;
         candidate_queue <= 4'(candidate_index);
-        candidate_count <= pending_free[candidate_index];
+        candidate_count <= candidate_take;
+        candidate_turn <= (int'(candidate_index) == Q - 1) ? '0 : candidate_index + 1'b1;
       end else if (free_grant) begin
         candidate_valid <= 1'b0;
       end

@@ -4,8 +4,7 @@ module rxe_slice_classify
 #(
   localparam int Q = QUEUES_PER_SLICE,
   localparam int SB = $clog2(MESSAGE_SLOTS),
-  localparam int PB = $clog2(INLINE_PAIRS),
-  localparam int CB = $clog2(ENTRIES_PER_QUEUE)
+  localparam int PB = $clog2(INLINE_PAIRS)
 ) (
   input  logic           clk,
   input  logic           rst,
@@ -36,6 +35,7 @@ module rxe_slice_classify
   output logic [3:0]     done_queue,
   output logic [SB-1:0]  done_slot,
   output logic [7:0]     done_writes,
+  output logic           done_payload,
   output logic           overrun,
   output logic [3:0]     overrun_queue,
 
@@ -43,11 +43,6 @@ module rxe_slice_classify
   output logic [3:0]     lookup_queue,
   input  logic           head_valid,
   input  logic           head_wait,
-  input  logic [63:0]    head_address,
-  input  logic [16:0]    head_length,
-  input  logic [2:0]     head_entries,
-  input  logic [CB-1:0]  head_next,
-  output logic           take,
 
   // SCATTER ENGINE
   output logic           scatter_start,
@@ -55,10 +50,6 @@ module rxe_slice_classify
   output logic [SB-1:0]  scatter_slot,
   output logic [15:0]    scatter_length,
   output logic [15:0]    scatter_offset,
-  output logic [63:0]    scatter_entry_address,
-  output logic [16:0]    scatter_entry_length,
-  output logic [2:0]     scatter_entries,
-  output logic [CB-1:0]  scatter_next_entry,
   output logic           scatter_finish,
   input  logic           scatter_busy,
   output logic           scatter_beat_valid,
@@ -85,6 +76,7 @@ module rxe_slice_classify
   output logic [7:0]     write_row,
   output logic [255:0]   write_data,
   output logic           write_first,
+  output logic           rows_wanted,
   input  logic           write_grant,
   input  logic           read_busy
 );
@@ -220,17 +212,12 @@ module rxe_slice_classify
   assign overrun = discard_now & queue_present;
   assign overrun_queue = beat_queue;
   assign lookup_queue = accepting ? beat_queue : message_queue;
-  assign take = accept_now & new_scatter & head_valid;
 
-  assign scatter_start = take;
+  assign scatter_start = accept_now & new_scatter & head_valid;
   assign scatter_queue = beat_queue;
   assign scatter_slot = SB'(started[queue_index]);
   assign scatter_length = beat_length;
   assign scatter_offset = 16'(new_inline);
-  assign scatter_entry_address = head_address;
-  assign scatter_entry_length = head_length;
-  assign scatter_entries = head_entries;
-  assign scatter_next_entry = head_next;
 
   // BEAT WORK
   logic        message_beat;
@@ -239,6 +226,7 @@ module rxe_slice_classify
   logic [15:0] inline_left;
   logic        inline_here;
   logic        inline_final;
+  logic        inline_half;
   logic [6:0]  inline_bytes;
   logic        need_row_a;
   logic        need_row_b;
@@ -252,10 +240,12 @@ module rxe_slice_classify
   assign inline_left = 16'(message_inline) - beat_offset;
   assign inline_here = !beat_abort & (16'(message_inline) > beat_offset);
   assign inline_final = (inline_left <= 16'd64);
+  assign inline_half = inline_final & (inline_left <= 16'd32);
   assign inline_bytes = inline_final ? inline_left[6:0] : 7'd64;
 
+  // A final inline piece of 32 bytes or less fits in its first row.
   assign need_row_a = big_beat & inline_here & !row_a_done;
-  assign need_row_b = message_beat & !row_b_done & (message_small ? !beat_abort : inline_here);
+  assign need_row_b = message_beat & !row_b_done & (message_small ? !beat_abort : (inline_here & !inline_half));
   assign need_final = big_beat & (beat_last | beat_abort);
   assign rows_done = !need_row_a & !need_row_b;
   assign final_ready = need_final & rows_done & scatter_beat_idle;
@@ -343,6 +333,7 @@ module rxe_slice_classify
   end
 
   assign write_valid = (write_kind != WRITE_NONE);
+  assign rows_wanted = (need_row_a & ring_space) | need_row_b;
   assign write_first = (write_kind == WRITE_FIELDS_NEW);
 
   always_comb begin
@@ -374,7 +365,10 @@ module rxe_slice_classify
 
   assign granted = write_grant & write_valid;
 
-  assign ring_push = granted & (write_kind == WRITE_INLINE_HIGH);
+  logic piece_done;
+
+  assign piece_done = granted & ((write_kind == WRITE_INLINE_HIGH) | ((write_kind == WRITE_INLINE_LOW) & inline_half));
+  assign ring_push = piece_done;
   assign ring_slot = message_slot;
   assign ring_piece = message_index[1:0];
   assign ring_last_lane = inline_final ? 6'(inline_left - 16'd1) : 6'd63;
@@ -385,6 +379,7 @@ module rxe_slice_classify
                          | ((write_kind == WRITE_FIELDS_NEW) & beat_abort));
   assign done_queue = (write_kind == WRITE_FIELDS_NEW) ? beat_queue : message_queue;
   assign done_slot = (write_kind == WRITE_FIELDS_NEW) ? SB'(started[queue_index]) : message_slot;
+  assign done_payload = (write_kind == WRITE_PAYLOAD);
   assign done_writes = (write_kind == WRITE_FIELDS_FINAL)
                      ? 8'(inline_pieces) + (message_descriptor ? scatter_bursts : 8'd0) : 8'd0;
 
@@ -408,7 +403,7 @@ module rxe_slice_classify
         retire = scatter_finish;
       end else begin
         retire = rows_done & scatter_beat_done;
-        retire = retire | (granted & (write_kind == WRITE_INLINE_HIGH) & scatter_beat_done);
+        retire = retire | (piece_done & scatter_beat_done);
       end
     end
   end
@@ -466,7 +461,7 @@ module rxe_slice_classify
         message_inline <= new_inline;
         message_small <= new_small;
         message_scatter <= !new_small & (beat_length > 16'(new_inline));
-        message_descriptor <= take;
+        message_descriptor <= scatter_start;
         message_index <= '0;
         inline_written <= '0;
         inline_pieces <= '0;
@@ -482,7 +477,7 @@ module rxe_slice_classify
         end
       end
 
-      if (granted & (write_kind == WRITE_INLINE_HIGH)) begin
+      if (piece_done) begin
         inline_written <= inline_written + 9'(inline_bytes);
         inline_pieces <= inline_pieces + 3'd1;
       end

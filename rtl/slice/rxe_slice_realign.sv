@@ -35,18 +35,15 @@ module rxe_slice_realign
   output logic [63:0]    head_address,
   output logic [2:0]     head_length,
   output logic [3:0]     head_queue,
-  output logic [SB-1:0]  head_slot,
-  output logic           next_valid,
-  output logic           next_start,
-  output logic [2:0]     next_length,
-  output logic [3:0]     next_queue,
-  output logic [SB-1:0]  next_slot,
-  output logic           arrive_valid,
-  output logic           arrive_start,
-  output logic [2:0]     arrive_length,
-  output logic [3:0]     arrive_queue,
-  output logic [SB-1:0]  arrive_slot,
-  input  logic           pop
+  output logic [1:0]     count,
+  output logic           arrive,
+  input  logic           pop,
+
+  // BURSTS ENTERING THE ROTATE STAGES
+  output logic           burst_valid,
+  output logic [2:0]     burst_length,
+  output logic [3:0]     burst_queue,
+  output logic [SB-1:0]  burst_slot
 );
 
   typedef struct packed {
@@ -57,11 +54,9 @@ module rxe_slice_realign
     logic [63:0]   address;
     logic [2:0]    length;
     logic [3:0]    owner;
-    logic [SB-1:0] slot;
   } beat_info_t;
 
   logic advance;
-  logic [1:0] count;
 
   assign stall = (count == 2'd2);
   assign advance = !stall;
@@ -96,7 +91,7 @@ module rxe_slice_realign
     a_mask <= op_mask;
     a_complete <= op_complete;
     a_emit <= op_emit;
-    a_info <= '{op_first_lane, op_last_lane, op_none, op_start, op_address, op_length, op_queue, op_slot};
+    a_info <= '{op_first_lane, op_last_lane, op_none, op_start, op_address, op_length, op_queue};
   end
 
   // STAGE B, BYTE ROTATE
@@ -210,12 +205,8 @@ module rxe_slice_realign
   end
 
   beat_info_t head_info;
-  /* verilator lint_off UNUSEDSIGNAL */
-  beat_info_t next_info;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   assign head_info = queue_info[read_pointer];
-  assign next_info = queue_info[!read_pointer];
 
   assign head_valid = (count != 2'd0);
   assign head_data = queue_data[read_pointer];
@@ -226,19 +217,12 @@ module rxe_slice_realign
   assign head_address = head_info.address;
   assign head_length = head_info.length;
   assign head_queue = head_info.owner;
-  assign head_slot = head_info.slot;
+  assign arrive = push;
 
-  // The beat entering the queue in this cycle, for a request raised at the same edge.
-  assign arrive_valid = push;
-  assign arrive_start = b_info.start;
-  assign arrive_length = b_info.length;
-  assign arrive_queue = b_info.owner;
-  assign arrive_slot = b_info.slot;
-
-  assign next_valid = (count == 2'd2);
-  assign next_start = next_info.start;
-  assign next_length = next_info.length;
-  assign next_queue = next_info.owner;
-  assign next_slot = next_info.slot;
+  // HEADERS
+  assign burst_valid = advance & op_valid & op_start;
+  assign burst_length = op_length;
+  assign burst_queue = op_queue;
+  assign burst_slot = op_slot;
 
 endmodule

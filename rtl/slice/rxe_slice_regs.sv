@@ -22,6 +22,7 @@ module rxe_slice_regs
   input  logic [3:0]   overrun_queue,
   input  logic         fill_drop,
   input  logic [3:0]   fill_drop_queue,
+  input  logic [2:0]   fill_drop_count,
   input  logic         stray,
 
   // QUEUE STATE
@@ -111,6 +112,12 @@ module rxe_slice_regs
     saturate = (value == 16'hffff) ? value : value + 16'd1;
   endfunction
 
+  function automatic logic [15:0] saturate_add(input logic [15:0] value, input logic [2:0] amount);
+    logic [16:0] sum;
+    sum = {1'b0, value} + 17'(amount);
+    saturate_add = sum[16] ? 16'hffff : sum[15:0];
+  endfunction
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int queue = 0; queue < Q; queue++) begin
@@ -134,7 +141,7 @@ module rxe_slice_regs
         if (selected & (offset == OFFSET_FILL_DROPS)) begin
           fill_drops[queue] <= '0;
         end else if (fill_drop & (fill_drop_queue == 4'(queue))) begin
-          fill_drops[queue] <= saturate(fill_drops[queue]);
+          fill_drops[queue] <= saturate_add(fill_drops[queue], fill_drop_count);
         end
       end
       if (write_now & slice_block) begin
@@ -162,7 +169,7 @@ module rxe_slice_regs
         ring_size_value <= '0;
       end else if (selected) begin
         if (offset == OFFSET_SPLIT) begin
-          split_value <= (access_data[8:0] > 9'd256) ? 9'd256 : access_data[8:0];
+          split_value <= (access_data[8:0] > 9'(MAX_SPLIT)) ? 9'(MAX_SPLIT) : access_data[8:0];
         end
         if (offset == OFFSET_RING_SIZE) begin
           ring_size_value <= access_data[3:0];

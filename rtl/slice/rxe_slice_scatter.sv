@@ -3,7 +3,8 @@ module rxe_slice_scatter
   import rxe_pkg::*;
 #(
   localparam int SB = $clog2(MESSAGE_SLOTS),
-  localparam int CB = $clog2(ENTRIES_PER_QUEUE)
+  localparam int CB = $clog2(ENTRIES_PER_QUEUE),
+  localparam int QB = $clog2(QUEUES_PER_SLICE)
 ) (
   input  logic           clk,
   input  logic           rst,
@@ -14,10 +15,6 @@ module rxe_slice_scatter
   input  logic [SB-1:0]  start_slot,
   input  logic [15:0]    start_length,
   input  logic [15:0]    start_offset,
-  input  logic [63:0]    start_entry_address,
-  input  logic [16:0]    start_entry_length,
-  input  logic [2:0]     start_entries,
-  input  logic [CB-1:0]  start_next_entry,
   input  logic           finish,
   output logic           busy,
 
@@ -36,6 +33,13 @@ module rxe_slice_scatter
   output logic [7:0]     bursts,
 
   // CACHE
+  input  logic [63:0]    head_address [QUEUES_PER_SLICE],
+  input  logic [16:0]    head_length [QUEUES_PER_SLICE],
+  input  logic [2:0]     head_entries [QUEUES_PER_SLICE],
+  input  logic [CB-1:0]  head_following [QUEUES_PER_SLICE],
+  output logic           take,
+  output logic [3:0]     take_queue,
+  output logic [2:0]     take_entries,
   output logic           read_request,
   output logic [6:0]     read_address,
   input  logic           read_valid,
@@ -73,12 +77,29 @@ module rxe_slice_scatter
   logic [2:0]    entries_total;
   logic [2:0]    entries_left;
   logic [CB-1:0] next_entry;
+  logic [9:0]    first_beat;
+  logic          committed;
 
   // NEXT ENTRY
   logic          next_valid;
   logic [63:0]   next_address;
   logic [16:0]   next_length;
   logic          read_wait;
+
+  // HEAD OF THE QUEUE
+  // A start records the message only. In the next cycle the first entry and
+  // the descriptor size come from the queue's head registers in the cache,
+  // which keeps the accept decision off these wide loads.
+  logic          fetch;
+  logic [63:0]   source_address;
+  logic [16:0]   source_length;
+  logic [2:0]    source_entries;
+  logic [CB-1:0] source_next_entry;
+
+  assign source_address = fetch ? head_address[QB'(queue)] : next_address;
+  assign source_length = fetch ? head_length[QB'(queue)] : next_length;
+  assign source_entries = fetch ? head_entries[QB'(queue)] : entries_left;
+  assign source_next_entry = fetch ? head_following[QB'(queue)] : next_entry;
 
   // CURRENT ENTRY
   logic          entry_valid;
@@ -118,8 +139,8 @@ module rxe_slice_scatter
   assign do_flush_pending = run & flush_pending;
   assign do_flush_abort = run & !flush_pending & abort_here & residue_valid;
   assign do_pad = run & !flush_pending & abort_here & !residue_valid & (burst_left != '0);
-  assign do_overflow = run & !flush_pending & !abort_here & need_bytes & entry_empty & (entries_left == '0);
-  assign do_load = run & !flush_pending & !abort_here & need_bytes & entry_empty & (entries_left != '0) & next_valid;
+  assign do_overflow = run & !flush_pending & !abort_here & need_bytes & entry_empty & (source_entries == '0);
+  assign do_load = run & !flush_pending & !abort_here & need_bytes & entry_empty & (source_entries != '0) & next_valid;
   assign do_pass = run & !flush_pending & !abort_here & bytes_here;
 
   // A beat may leave in the cycle of its last pass, but the message closes only once nothing is pending.
@@ -134,6 +155,13 @@ module rxe_slice_scatter
   end
 
   assign busy = read_wait | read_request;
+
+  // DESCRIPTOR COMMIT
+  // The cache gives up the descriptor only when the beat with the first scatter
+  // byte arrives, because a message closed before that byte takes no descriptor.
+  assign take = active & !committed & beat_valid & !beat_abort & (beat_index == first_beat);
+  assign take_queue = queue;
+  assign take_entries = fetch ? head_entries[QB'(queue)] : entries_total;
 
   // PASS ARITHMETIC
   logic [5:0]  last_message_lane;
@@ -180,11 +208,11 @@ module rxe_slice_scatter
 
   assign emit = do_flush_pending | do_flush_abort | do_pad | (do_pass & (complete | pass_flush));
   assign aborting = do_flush_abort;
-  assign page_windows = (window[5:3] == 3'd7) ? 4'(7'd64 - {1'b0, window[5:0]}) : 4'd8;
+  assign page_windows = (window[5:3] == 3'd7) ? 4'(7'd64 - {1'b0, window[5:0]}) : 4'(MAX_BURST_BEATS);
   assign data_windows = {1'b0, window_final} - {1'b0, window_index} + 12'd1;
 
   always_comb begin
-    new_beats = 4'd8;
+    new_beats = 4'(MAX_BURST_BEATS);
     if (page_windows < new_beats) begin
       new_beats = page_windows;
     end
@@ -240,8 +268,8 @@ module rxe_slice_scatter
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign message_left = 17'(length) - 17'(position);
-  assign load_bytes = (next_length < message_left) ? next_length : message_left;
-  assign load_end = 18'(next_address[5:0]) + 18'(load_bytes) - 18'd1;
+  assign load_bytes = (source_length < message_left) ? source_length : message_left;
+  assign load_end = 18'(source_address[5:0]) + 18'(load_bytes) - 18'd1;
 
   function automatic logic [CB-1:0] next_cache_entry(input logic [CB-1:0] index);
     next_cache_entry = (index == CB'(SHARE - 1)) ? '0 : index + 1'b1;
@@ -264,6 +292,8 @@ module rxe_slice_scatter
       entries_used <= '0;
       bursts <= '0;
       entries_left <= '0;
+      committed <= 1'b0;
+      fetch <= 1'b0;
     end else begin
       read_request <= 1'b0;
       free_valid <= 1'b0;
@@ -274,13 +304,11 @@ module rxe_slice_scatter
         slot <= start_slot;
         length <= start_length;
         position <= start_offset;
+        first_beat <= start_offset[15:6];
+        committed <= 1'b0;
         overflow <= 1'b0;
-        entries_total <= start_entries;
-        entries_left <= start_entries;
-        next_entry <= start_next_entry;
+        fetch <= 1'b1;
         next_valid <= 1'b1;
-        next_address <= start_entry_address;
-        next_length <= start_entry_length;
         entry_valid <= 1'b0;
         residue_valid <= 1'b0;
         burst_left <= '0;
@@ -292,10 +320,23 @@ module rxe_slice_scatter
         active <= 1'b0;
         entry_valid <= 1'b0;
         next_valid <= 1'b0;
-        free_valid <= active;
+        free_valid <= active & (committed | take);
         free_queue <= queue;
         free_count <= 6'(entries_total);
       end else begin
+        if (take) begin
+          committed <= 1'b1;
+        end
+
+        if (fetch) begin
+          fetch <= 1'b0;
+          entries_total <= source_entries;
+          entries_left <= source_entries;
+          next_entry <= source_next_entry;
+          next_address <= source_address;
+          next_length <= source_length;
+        end
+
         if (read_valid) begin
           next_valid <= 1'b1;
           next_address <= read_entry_address;
@@ -308,20 +349,20 @@ module rxe_slice_scatter
 
         if (do_load) begin
           entry_valid <= 1'b1;
-          entry_left <= next_length;
-          window <= next_address[63:6];
-          lane <= next_address[5:0];
-          window_first <= next_address[5:0];
+          entry_left <= source_length;
+          window <= source_address[63:6];
+          lane <= source_address[5:0];
+          window_first <= source_address[5:0];
           residue_valid <= 1'b0;
           window_index <= '0;
           window_final <= load_end[16:6];
           entry_touched <= 1'b0;
-          entries_left <= entries_left - 3'd1;
+          entries_left <= source_entries - 3'd1;
           next_valid <= 1'b0;
-          if (entries_left != 3'd1) begin
+          if (source_entries != 3'd1) begin
             read_request <= 1'b1;
-            read_address <= 7'(int'(queue) * SHARE + int'(next_entry));
-            next_entry <= next_cache_entry(next_entry);
+            read_address <= 7'(int'(queue) * SHARE + int'(source_next_entry));
+            next_entry <= next_cache_entry(source_next_entry);
           end
         end
 

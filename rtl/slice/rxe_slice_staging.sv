@@ -13,10 +13,12 @@ module rxe_slice_staging (
 
   // READS FOR THE WRITE STREAM
   input  logic         launch,
+  input  logic         launch_single,
   input  logic [7:0]   launch_row,
   output logic [511:0] staged_data
 );
 
+  logic         first_fresh;
   logic         second_read;
   logic [7:0]   second_row;
   logic         second_fresh;
@@ -27,7 +29,7 @@ module rxe_slice_staging (
   logic [255:0] ram_read;
 
   // PORT ARBITRATION
-  // Reads go first: a launched read takes this cycle and the next for its two rows.
+  // Reads go first: a launched read takes this cycle, and the next one for its second row.
   assign read_now = launch | second_read;
   assign read_busy = second_read;
   assign write_grant = write_valid & !read_now;
@@ -57,10 +59,12 @@ module rxe_slice_staging (
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      first_fresh <= 1'b0;
       second_read <= 1'b0;
       second_fresh <= 1'b0;
     end else begin
-      second_read <= launch;
+      first_fresh <= launch;
+      second_read <= launch & !launch_single;
       second_fresh <= second_read;
     end
   end
@@ -79,7 +83,7 @@ module rxe_slice_staging (
 
   rxe_clock_gate u_low_gate (
     .clk       (clk),
-    .enable    (second_read | rst),
+    .enable    (first_fresh | rst),
     .scan_en   (scan_en),
     .gated_clk (low_clk)
   );

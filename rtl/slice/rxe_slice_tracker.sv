@@ -15,6 +15,7 @@ module rxe_slice_tracker
   input  logic [3:0]     done_queue,
   input  logic [SB-1:0]  done_slot,
   input  logic [7:0]     done_writes,
+  input  logic           done_payload,
 
   // ISSUED WRITES
   input  logic [Q-1:0]   commit,
@@ -32,6 +33,7 @@ module rxe_slice_tracker
   output logic [15:0]    produced [Q],
   output logic [Q-1:0]   completion_ready,
   output logic [Q-1:0]   completion_error,
+  output logic [Q-1:0]   completion_payload,
   output logic [Q-1:0]   data_head_valid,
   output logic [SB-1:0]  data_head [Q],
   output logic [Q-1:0]   tag_space
@@ -48,6 +50,7 @@ module rxe_slice_tracker
   logic [E-1:0] message_empty [Q];
   logic [E-1:0] message_final [Q];
   logic [E-1:0] message_error [Q];
+  logic [E-1:0] message_payload [Q];
   logic [7:0]   message_writes [Q][E];
   logic [NB-1:0] message_issue [Q][E];
 
@@ -89,6 +92,7 @@ module rxe_slice_tracker
                                    & ((message_empty[queue][head] & (message_final[queue][head] | issue_at_head))
                                     | (!message_empty[queue][head] & message_final[queue][head] & acknowledged[queue]));
     assign completion_error[queue] = message_error[queue][head];
+    assign completion_payload[queue] = message_payload[queue][head];
 
     assign data_head_valid[queue] = issue_in_flight;
     assign data_head[queue] = issue;
@@ -150,6 +154,7 @@ module rxe_slice_tracker
           message_done[queue][done_slot] <= 1'b1;
           message_empty[queue][done_slot] <= (done_writes == '0);
           message_writes[queue][done_slot] <= done_writes;
+          message_payload[queue][done_slot] <= done_payload;
         end
 
         // Issue count stored at the message's final write.

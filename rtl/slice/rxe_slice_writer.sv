@@ -14,6 +14,7 @@ module rxe_slice_writer
   // TRACKER
   input  logic [Q-1:0]   completion_ready,
   input  logic [Q-1:0]   completion_error,
+  input  logic [Q-1:0]   completion_payload,
   input  logic [Q-1:0]   data_head_valid,
   input  logic [SB-1:0]  data_head [Q],
   input  logic [Q-1:0]   tag_space,
@@ -38,7 +39,9 @@ module rxe_slice_writer
 
   // STAGING
   input  logic           launch_hold,
+  input  logic           rows_wanted,
   output logic           launch,
+  output logic           launch_single,
   output logic [7:0]     launch_row,
   input  logic [511:0]   staged_data,
 
@@ -52,22 +55,19 @@ module rxe_slice_writer
   input  logic [63:0]    head_address,
   input  logic [2:0]     head_length,
   input  logic [3:0]     head_queue,
-  input  logic [SB-1:0]  head_slot,
-  input  logic           next_valid,
-  input  logic           next_start,
-  input  logic [2:0]     next_length,
-  input  logic [3:0]     next_queue,
-  input  logic [SB-1:0]  next_slot,
-  input  logic           arrive_valid,
-  input  logic           arrive_start,
-  input  logic [2:0]     arrive_length,
-  input  logic [3:0]     arrive_queue,
-  input  logic [SB-1:0]  arrive_slot,
+  input  logic [1:0]     queue_count,
+  input  logic           arrive,
   output logic           pop,
+  input  logic           burst_valid,
+  input  logic [2:0]     burst_length,
+  input  logic [3:0]     burst_queue,
+  input  logic [SB-1:0]  burst_slot,
 
   // WRITE REQUEST PORT
   output logic           wr_request,
   output logic [3:0]     wr_request_beats,
+  output logic           wr_more,
+  output logic [3:0]     wr_more_beats,
   input  logic           wr_pull,
   output logic           wr_valid,
   output logic           wr_start,
@@ -99,7 +99,10 @@ module rxe_slice_writer
 
   // REQUEST STATE
   logic          request_scatter;
-  logic [2:0]    burst_left;
+  logic          more_scatter;
+  logic          staged_claimed;                  // staged beat requested and not yet loaded
+  logic          active;                          // a started scatter write has beats to load
+  logic [3:0]    active_left;
   logic          scatter_commit;
   logic [3:0]    scatter_commit_queue;
   logic [SB-1:0] scatter_commit_slot;
@@ -163,7 +166,9 @@ module rxe_slice_writer
   // A scatter commit reaches the tracker one cycle after its request, so no launch overlaps it.
   assign can_launch = !staged_valid & !scatter_commit & !launch_hold;
   assign launch_completion = can_launch & completion_found;
-  assign launch_inline = can_launch & !completion_found & inline_found;
+  // An inline read waits while the classifier has a row to write, so inline
+  // beats move in at two cycles each and the reads fill the gaps later.
+  assign launch_inline = can_launch & !completion_found & inline_found & !rows_wanted;
   assign launch = launch_completion | launch_inline;
   assign pick = launch_completion ? completion_pick : inline_pick;
   assign grant = launch_completion ? completion_grant : inline_grant;
@@ -182,6 +187,9 @@ module rxe_slice_writer
       end
     end
   end
+
+  // A completion without payload and an inline piece of 32 bytes or less need only their first row.
+  assign launch_single = launch_completion ? !completion_payload[pick] : (inline_last_lane[pick] < 6'd32);
 
   assign inline_pop = launch_inline;
   assign inline_pop_queue = 4'(pick);
@@ -233,138 +241,203 @@ module rxe_slice_writer
     end
   end
 
-  // CANDIDATES FOR THE NEXT REQUEST
-  // The first candidate is the scatter beat at the head of the queue after no pop, the second after one pop.
-  function automatic logic eligible(input logic [QB-1:0] queue, input logic [SB-1:0] slot);
-    eligible = data_head_valid[queue] & (data_head[queue] == slot) & tag_space[queue];
-  endfunction
+  // BURST HEADERS
+  // Bursts whose first beat is in the realigner or the scatter queue and has not
+  // been requested yet. The pipeline holds at most four beats, so four entries do.
+  localparam int HEADERS = 4;
 
-  logic          first_eligible;
-  logic [2:0]    first_length;
-  logic [3:0]    first_queue;
-  logic [SB-1:0] first_slot;
-  logic          second_eligible;
-  logic [2:0]    second_length;
-  logic [3:0]    second_queue;
-  logic [SB-1:0] second_slot;
-  logic          staged_available;
+  logic [2:0]    header_length [HEADERS];
+  logic [3:0]    header_queue [HEADERS];
+  logic [SB-1:0] header_slot [HEADERS];
+  logic [1:0]    header_read;
+  logic [1:0]    header_write;
+  logic [2:0]    header_count;
+  logic          header_pop;
+  logic          header_ready;
 
-  always_comb begin
-    if (head_valid) begin
-      first_eligible = head_start & eligible(QB'(head_queue), head_slot);
-      first_length = head_length;
-      first_queue = head_queue;
-      first_slot = head_slot;
-    end else begin
-      first_eligible = arrive_valid & arrive_start & eligible(QB'(arrive_queue), arrive_slot);
-      first_length = arrive_length;
-      first_queue = arrive_queue;
-      first_slot = arrive_slot;
-    end
-    if (next_valid) begin
-      second_eligible = next_start & eligible(QB'(next_queue), next_slot);
-      second_length = next_length;
-      second_queue = next_queue;
-      second_slot = next_slot;
-    end else begin
-      second_eligible = arrive_valid & arrive_start & eligible(QB'(arrive_queue), arrive_slot);
-      second_length = arrive_length;
-      second_queue = arrive_queue;
-      second_slot = arrive_slot;
+  always_ff @(posedge clk) begin
+    if (burst_valid) begin
+      header_length[header_write] <= burst_length;
+      header_queue[header_write] <= burst_queue;
+      header_slot[header_write] <= burst_slot;
     end
   end
 
-  assign staged_available = staged_valid | launch;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      header_read <= '0;
+      header_write <= '0;
+      header_count <= '0;
+    end else begin
+      if (burst_valid) begin
+        header_write <= header_write + 2'd1;
+      end
+      if (header_pop) begin
+        header_read <= header_read + 2'd1;
+      end
+      header_count <= header_count + 3'(burst_valid) - 3'(header_pop);
+    end
+  end
+
+  // The head burst may be requested once its message is the queue's data head.
+  assign header_ready = (header_count != '0) & data_head_valid[QB'(header_queue[header_read])]
+                      & (data_head[QB'(header_queue[header_read])] == header_slot[header_read])
+                      & tag_space[QB'(header_queue[header_read])];
 
   // PULL ANSWER
+  // A pull loads the next beat of the started scatter write, or starts the
+  // requested write. A scatter beat that has not reached the queue head yet is
+  // answered empty, and the top pulls it again.
   typedef enum logic [1:0] {
     ANSWER_EMPTY,
     ANSWER_STAGED,
     ANSWER_SCATTER
   } answer_t;
 
+  answer_t    pulled_answer;
   answer_t    answer;
-  logic       request_next;
-  logic       request_next_scatter;
-  logic [3:0] request_next_beats;
-  logic [2:0] burst_left_next;
-  logic       commit_next;
+  logic [3:0] pulled_left;
 
   always_comb begin
-    answer = ANSWER_EMPTY;
-    burst_left_next = burst_left;
-    request_next = wr_request;
-    request_next_scatter = request_scatter;
-    request_next_beats = wr_request_beats;
-    commit_next = 1'b0;
-
-    if (wr_pull) begin
-      if (burst_left != '0) begin
-        if (head_valid) begin
-          answer = ANSWER_SCATTER;
-          burst_left_next = burst_left - 3'd1;
-          if (burst_left == 3'd1) begin
-            request_next = staged_available | second_eligible;
-            request_next_scatter = !staged_available;
-            request_next_beats = staged_available ? 4'd1 : 4'(second_length) + 4'd1;
-            commit_next = !staged_available & second_eligible;
-          end
-        end
-      end else if (wr_request & !request_scatter) begin
-        answer = ANSWER_STAGED;
-        request_next = first_eligible;
-        request_next_scatter = 1'b1;
-        request_next_beats = 4'(first_length) + 4'd1;
-        commit_next = first_eligible;
-      end else if (wr_request) begin
-        answer = ANSWER_SCATTER;
-        burst_left_next = head_length;
-        if (head_length == '0) begin
-          request_next = staged_available | second_eligible;
-          request_next_scatter = !staged_available;
-          request_next_beats = staged_available ? 4'd1 : 4'(second_length) + 4'd1;
-          commit_next = !staged_available & second_eligible;
-        end else begin
-          request_next = 1'b0;
-        end
-      end
-    end
-
-    // An idle slice raises a request as soon as a write can be delivered on a pull.
-    if (!wr_request & (burst_left == '0) & (answer == ANSWER_EMPTY)) begin
-      request_next = staged_available | first_eligible;
-      request_next_scatter = !staged_available;
-      request_next_beats = staged_available ? 4'd1 : 4'(first_length) + 4'd1;
-      commit_next = !staged_available & first_eligible;
-    end
-  end
-
-  assign pop = (answer == ANSWER_SCATTER);
-
-  // The output register's data does not depend on the pull, which only enables the load.
-  answer_t pulled_answer;
-  logic    pulled_start;
-
-  always_comb begin
-    if (burst_left != '0) begin
+    if (active) begin
       pulled_answer = head_valid ? ANSWER_SCATTER : ANSWER_EMPTY;
+    end else if (wr_request & !request_scatter) begin
+      pulled_answer = ANSWER_STAGED;
     end else if (wr_request) begin
-      pulled_answer = request_scatter ? ANSWER_SCATTER : ANSWER_STAGED;
+      pulled_answer = head_valid ? ANSWER_SCATTER : ANSWER_EMPTY;
     end else begin
       pulled_answer = ANSWER_EMPTY;
     end
   end
 
-  assign pulled_start = (burst_left == '0) & wr_request;
+  assign pulled_left = active ? active_left : wr_request_beats;
+  assign answer = wr_pull ? pulled_answer : ANSWER_EMPTY;
+  assign pop = (answer == ANSWER_SCATTER);
+
+  // NEXT REQUESTS
+  // The offered write and the one behind it, which is offered as well while the
+  // first is a single beat that loads on its first pull. One request is raised
+  // a cycle at most, and a scatter request waits for the commit in flight.
+  //
+  // The next state is planned once for a pull and once for none, and wr_pull
+  // only picks one of the two plans, because it arrives late in the cycle.
+  typedef struct packed {
+    logic       offer_valid;
+    logic       offer_scatter;
+    logic [3:0] offer_beats;
+    logic       follow_valid;
+    logic       follow_scatter;
+    logic [3:0] follow_beats;
+    logic       raise;
+    logic       raise_scatter;
+    logic       commit;
+    logic [3:0] left;
+  } plan_t;
+
+  logic       staged_free;
+  logic       scatter_free;
+  logic       raise_scatter;
+  logic [3:0] raise_beats;
+
+  assign staged_free = (staged_valid & !staged_claimed) | launch;
+  assign scatter_free = header_ready & !scatter_commit;
+
+  always_comb begin
+    if (staged_free) begin
+      raise_scatter = 1'b0;
+      raise_beats = 4'd1;
+    end else begin
+      raise_scatter = 1'b1;
+      raise_beats = 4'(header_length[header_read]) + 4'd1;
+    end
+  end
+
+  function automatic plan_t plan(input logic pulled);
+    logic       start;
+    logic       popped;
+    logic [2:0] count_next;
+    logic       present;
+    logic       follow_allowed;
+
+    start = pulled & !active & wr_request;
+    popped = pulled & (pulled_answer == ANSWER_SCATTER);
+
+    // Beats of the started scatter write that are still to load.
+    plan.left = active ? active_left : 4'd0;
+    if (start & request_scatter) begin
+      plan.left = wr_request_beats;
+    end
+    if (popped) begin
+      plan.left = plan.left - 4'd1;
+    end
+
+    // A request is raised only while every beat still owed by the started
+    // write sits in the scatter queue, so no pull of that write comes back
+    // empty once the top may see the request.
+    count_next = 3'(queue_count) + 3'(arrive) - 3'(popped);
+    present = ({1'b0, count_next} >= plan.left);
+
+    plan.offer_valid = wr_request;
+    plan.offer_scatter = request_scatter;
+    plan.offer_beats = wr_request_beats;
+    plan.follow_valid = wr_more;
+    plan.follow_scatter = more_scatter;
+    plan.follow_beats = wr_more_beats;
+    if (start) begin
+      plan.offer_valid = wr_more;
+      plan.offer_scatter = more_scatter;
+      plan.offer_beats = wr_more_beats;
+      plan.follow_valid = 1'b0;
+    end
+
+    follow_allowed = plan.offer_valid & !plan.follow_valid & (plan.offer_beats == 4'd1)
+                   & (!plan.offer_scatter | ({1'b0, count_next} > plan.left));
+    plan.raise = 1'b0;
+    plan.commit = 1'b0;
+    if ((!plan.offer_valid & present) | follow_allowed) begin
+      plan.raise = staged_free | scatter_free;
+      plan.commit = !staged_free & scatter_free;
+    end
+    plan.raise_scatter = raise_scatter;
+
+    if (plan.raise & !plan.offer_valid) begin
+      plan.offer_valid = 1'b1;
+      plan.offer_scatter = raise_scatter;
+      plan.offer_beats = raise_beats;
+    end else if (plan.raise) begin
+      plan.follow_valid = 1'b1;
+      plan.follow_scatter = raise_scatter;
+      plan.follow_beats = raise_beats;
+    end
+  endfunction
+
+  plan_t plan_pulled;
+  plan_t plan_idle;
+  plan_t chosen;
+
+  // A function that reads the module's signals is called from always_comb,
+  // which is sensitive to them.
+  always_comb begin
+    plan_pulled = plan(1'b1);
+    plan_idle = plan(1'b0);
+  end
+
+  assign chosen = wr_pull ? plan_pulled : plan_idle;
+  assign header_pop = chosen.commit;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       staged_valid <= 1'b0;
       staged_fresh <= 1'b0;
+      staged_claimed <= 1'b0;
       wr_request <= 1'b0;
       wr_request_beats <= 4'd1;
       request_scatter <= 1'b0;
-      burst_left <= '0;
+      wr_more <= 1'b0;
+      wr_more_beats <= 4'd1;
+      more_scatter <= 1'b0;
+      active <= 1'b0;
+      active_left <= '0;
       scatter_commit <= 1'b0;
       round_robin <= '0;
       wr_valid <= 1'b0;
@@ -376,11 +449,20 @@ module rxe_slice_writer
       end else if (answer == ANSWER_STAGED) begin
         staged_valid <= 1'b0;
       end
-      wr_request <= request_next;
-      wr_request_beats <= request_next_beats;
-      request_scatter <= request_next_scatter;
-      burst_left <= burst_left_next;
-      scatter_commit <= commit_next;
+      if (answer == ANSWER_STAGED) begin
+        staged_claimed <= 1'b0;
+      end else if (chosen.raise & !chosen.raise_scatter) begin
+        staged_claimed <= 1'b1;
+      end
+      wr_request <= chosen.offer_valid;
+      wr_request_beats <= chosen.offer_beats;
+      request_scatter <= chosen.offer_scatter;
+      wr_more <= chosen.follow_valid;
+      wr_more_beats <= chosen.follow_beats;
+      more_scatter <= chosen.follow_scatter;
+      active <= (chosen.left != '0);
+      active_left <= chosen.left;
+      scatter_commit <= chosen.commit;
       // The register holds its beat until the next pull, so the top may take it later.
       if (wr_pull) begin
         wr_valid <= (answer != ANSWER_EMPTY);
@@ -389,9 +471,9 @@ module rxe_slice_writer
   end
 
   always_ff @(posedge clk) begin
-    if (commit_next) begin
-      scatter_commit_queue <= (answer == ANSWER_SCATTER) ? second_queue : first_queue;
-      scatter_commit_slot <= (answer == ANSWER_SCATTER) ? second_slot : first_slot;
+    if (chosen.commit) begin
+      scatter_commit_queue <= header_queue[header_read];
+      scatter_commit_slot <= header_slot[header_read];
     end
   end
 
@@ -430,7 +512,7 @@ module rxe_slice_writer
       wr_byte_none <= 1'b0;
       wr_last <= 1'b1;
     end else begin
-      wr_start <= pulled_start;
+      wr_start <= head_start;
       wr_id <= {slice_id, head_queue};
       wr_addr <= head_address;
       wr_len <= head_length;
@@ -438,7 +520,7 @@ module rxe_slice_writer
       wr_byte_first <= head_first_lane;
       wr_byte_last <= head_last_lane;
       wr_byte_none <= head_none;
-      wr_last <= pulled_start ? (head_length == '0) : (burst_left == 3'd1);
+      wr_last <= (pulled_left == 4'd1);
     end
   end
 

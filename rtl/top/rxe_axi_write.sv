@@ -42,43 +42,44 @@ module rxe_axi_write
   // learns that the output register has stopped taking beats.
   localparam int DEPTH = 5;
 
+  // A beat is kept as its address part and its lane part, which are selected
+  // separately.
   typedef struct packed {
     logic         start;
     logic [6:0]   id;
     logic [63:0]  addr;
     logic [2:0]   len;
+    logic         last;
+  } beat_control_t;
+
+  typedef struct packed {
     logic [511:0] data;
     logic [5:0]   byte_first;
     logic [5:0]   byte_last;
     logic         byte_none;
-    logic         last;
-  } write_beat_t;
+  } beat_lanes_t;
 
-  write_beat_t chain_beat;
+  beat_control_t chain_control;
+  beat_lanes_t   chain_lanes;
 
-  assign chain_beat.start      = chain_start;
-  assign chain_beat.id         = chain_id;
-  assign chain_beat.addr       = chain_addr;
-  assign chain_beat.len        = chain_len;
-  assign chain_beat.data       = chain_data;
-  assign chain_beat.byte_first = chain_byte_first;
-  assign chain_beat.byte_last  = chain_byte_last;
-  assign chain_beat.byte_none  = chain_byte_none;
-  assign chain_beat.last       = chain_last;
+  assign chain_control = '{chain_start, chain_id, chain_addr, chain_len, chain_last};
+  assign chain_lanes   = '{chain_data, chain_byte_first, chain_byte_last, chain_byte_none};
 
   // SKID QUEUE
   // The entry at the write pointer takes every chain beat whether or not the
   // beat goes straight to the output register, so the entry gates do not
   // depend on the ready inputs. Only the pointers do.
-  logic [2:0]  write_pointer_q;
-  logic [2:0]  read_pointer_q;
-  logic [2:0]  count_q;
-  logic        queue_empty;
-  write_beat_t entry [DEPTH];
+  logic [2:0]    write_pointer_q;
+  logic [2:0]    read_pointer_q;
+  logic [2:0]    count_q;
+  logic          queue_empty;
+  beat_control_t entry_control [DEPTH];
+  beat_lanes_t   entry_lanes [DEPTH];
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic        entry_clk;
-    write_beat_t entry_q;
+    logic          entry_clk;
+    beat_control_t control_q;
+    beat_lanes_t   lanes_q;
 
     rxe_clock_gate u_entry_gate (
       .clk       (clk),
@@ -88,30 +89,43 @@ module rxe_axi_write
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_q <= chain_beat;
+      control_q <= chain_control;
+      lanes_q   <= chain_lanes;
     end
 
-    assign entry[i] = entry_q;
+    assign entry_control[i] = control_q;
+    assign entry_lanes[i]   = lanes_q;
   end
 
   assign queue_empty = count_q == 3'd0;
 
   // SOURCE OF THE NEXT BEAT
-  write_beat_t head_entry;
-  write_beat_t source;
-  logic        source_valid;
+  beat_control_t head_control;
+  beat_control_t source;
+  logic          source_valid;
 
   always_comb begin
-    head_entry = entry[0];
+    head_control = entry_control[0];
     for (int i = 1; i < DEPTH; i++) begin
       if (read_pointer_q == 3'(i)) begin
-        head_entry = entry[i];
+        head_control = entry_control[i];
       end
     end
   end
 
-  assign source       = queue_empty ? chain_beat : head_entry;
+  assign source       = queue_empty ? chain_control : head_control;
   assign source_valid = !queue_empty | chain_valid;
+
+  // SELECT COPIES
+  // The read pointer and the empty flag select the W data and strobe flops
+  // along the whole band, so each group of eight lanes has its own copy of
+  // both. The copies must be kept apart in synthesis.
+  localparam int GROUPS = 8;
+
+  logic [2:0]   group_pointer_q [GROUPS];
+  logic         group_empty_q [GROUPS];
+  logic [511:0] source_data;
+  logic [63:0]  source_strobe;
 
   // LOAD ENABLES
   // The ready inputs reach only these enables. A first beat loads only
@@ -126,6 +140,12 @@ module rxe_axi_write
   assign enqueue = chain_valid & !(queue_empty & w_load);
   assign dequeue = !queue_empty & w_load;
 
+  logic [2:0] read_pointer_next;
+  logic [2:0] count_next;
+
+  assign read_pointer_next = (read_pointer_q == 3'(DEPTH - 1)) ? 3'd0 : read_pointer_q + 3'd1;
+  assign count_next = count_q + 3'(enqueue) - 3'(dequeue);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer_q <= 3'd0;
@@ -137,20 +157,53 @@ module rxe_axi_write
         write_pointer_q <= (write_pointer_q == 3'(DEPTH - 1)) ? 3'd0 : write_pointer_q + 3'd1;
       end
       if (dequeue) begin
-        read_pointer_q <= (read_pointer_q == 3'(DEPTH - 1)) ? 3'd0 : read_pointer_q + 3'd1;
+        read_pointer_q <= read_pointer_next;
       end
-      count_q <= count_q + 3'(enqueue) - 3'(dequeue);
+      count_q <= count_next;
       drained <= w_load;
     end
   end
 
-  // STROBE EXPANSION
-  logic [63:0] source_strobe;
-
-  always_comb begin
-    for (int lane = 0; lane < 64; lane++) begin
-      source_strobe[lane] = !source.byte_none & (6'(lane) >= source.byte_first) & (6'(lane) <= source.byte_last);
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      if (!rst_n) begin
+        group_pointer_q[g] <= 3'd0;
+        group_empty_q[g]   <= 1'b1;
+      end else begin
+        if (dequeue) begin
+          group_pointer_q[g] <= read_pointer_next;
+        end
+        group_empty_q[g] <= (count_next == 3'd0);
+      end
     end
+  end
+
+  // LANE GROUPS AND STROBE EXPANSION
+  for (genvar g = 0; g < GROUPS; g++) begin : g_lane_group
+    beat_lanes_t group_head;
+    beat_lanes_t group_source;
+    logic [7:0]  group_strobe;
+
+    always_comb begin
+      group_head = entry_lanes[0];
+      for (int i = 1; i < DEPTH; i++) begin
+        if (group_pointer_q[g] == 3'(i)) begin
+          group_head = entry_lanes[i];
+        end
+      end
+    end
+
+    assign group_source = group_empty_q[g] ? chain_lanes : group_head;
+
+    always_comb begin
+      for (int lane = 0; lane < 8; lane++) begin
+        group_strobe[lane] = !group_source.byte_none & (6'(8 * g + lane) >= group_source.byte_first)
+                           & (6'(8 * g + lane) <= group_source.byte_last);
+      end
+    end
+
+    assign source_data[64*g +: 64] = group_source.data[64*g +: 64];
+    assign source_strobe[8*g +: 8] = group_strobe;
   end
 
   // W OUTPUT REGISTER
@@ -164,7 +217,7 @@ module rxe_axi_write
   );
 
   always_ff @(posedge w_clk) begin
-    axi_wdata <= source.data;
+    axi_wdata <= source_data;
     if (!rst_n) begin
       axi_wstrb <= 64'd0;
       axi_wlast <= 1'b0;

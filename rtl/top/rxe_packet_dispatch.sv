@@ -132,9 +132,10 @@ module rxe_packet_dispatch
 
   // DISPATCH DECISION
   // A first beat that meets an open message first sends the abort on its own
-  // and is taken in the next cycle, which is the cycle of low pkt_ready.
+  // and is taken in the next cycle, which is the cycle of low pkt_ready. A
+  // credit returned by a slice can be spent in the cycle in which it arrives,
+  // which keeps the credit loop at four cycles.
   logic [3:0]        credit_q [SLICES];
-  logic [SLICES-1:0] credit_return_q;
   logic [SLICES-1:0] has_credit;
   logic [SLICES-1:0] spend;
   logic [2:0]        target;
@@ -149,7 +150,7 @@ module rxe_packet_dispatch
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      has_credit[s] = credit_q[s] != 4'd0;
+      has_credit[s] = (credit_q[s] != 4'd0) | beat_credit[s];
       spend[s]      = step & send & (target == 3'(s));
     end
   end
@@ -219,14 +220,12 @@ module rxe_packet_dispatch
   // CREDITS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit_return_q <= '0;
       for (int s = 0; s < SLICES; s++) begin
         credit_q[s] <= 4'(BEAT_CREDITS);
       end
     end else begin
-      credit_return_q <= beat_credit;
       for (int s = 0; s < SLICES; s++) begin
-        credit_q[s] <= credit_q[s] - {3'd0, spend[s]} + {3'd0, credit_return_q[s]};
+        credit_q[s] <= credit_q[s] - {3'd0, spend[s]} + {3'd0, beat_credit[s]};
       end
     end
   end

@@ -64,9 +64,9 @@ module rxe_top
   input  logic         scan_en,
   input  logic         test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [36:0]  scan_in,             // 32 to 36 are stitched after placement
+  input  logic [SCAN_CHAINS-1:0] scan_in,   // 32 to 36 are stitched after placement
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [36:0]  scan_out
+  output logic [SCAN_CHAINS-1:0] scan_out
 );
 
   localparam int ROWS = SLICES / 2;
@@ -74,7 +74,7 @@ module rxe_top
   // RESETS
   logic core_reset_n;
   logic cfg_reset_n;
-  logic slice_rst_n_q;
+  logic [ROWS-1:0] slice_rst_n_q;               // one register per row of slices
   logic [1:0] run_q;
 
   rxe_reset_sync u_core_reset_sync (
@@ -92,9 +92,12 @@ module rxe_top
   );
 
   // The slices leave reset one edge after the top, and the ports open one
-  // edge after that.
+  // edge after that. Each row of the spine has its own reset register, which
+  // keeps the reset fanout within a row.
   always_ff @(posedge core_clk) begin
-    slice_rst_n_q <= core_reset_n;
+    for (int r = 0; r < ROWS; r++) begin
+      slice_rst_n_q[r] <= core_reset_n;
+    end
   end
 
   always_ff @(posedge core_clk) begin
@@ -128,6 +131,8 @@ module rxe_top
   logic [ROWS-1:0]              resp_error;
   logic [SLICES-1:0]            wr_request;
   logic [SLICES-1:0][3:0]       wr_request_beats;
+  logic [SLICES-1:0]            wr_more;
+  logic [SLICES-1:0][3:0]       wr_more_beats;
   logic [SLICES-1:0]            wr_pull;
   logic [SLICES-1:0]            wr_valid;
   logic [SLICES-1:0]            wr_start;
@@ -220,6 +225,8 @@ module rxe_top
     .rst_n            (core_reset_n),
     .wr_request       (wr_request),
     .wr_request_beats (wr_request_beats),
+    .wr_more          (wr_more),
+    .wr_more_beats    (wr_more_beats),
     .wr_valid         (wr_valid),
     .drained          (drained),
     .wr_pull          (wr_pull),
@@ -352,7 +359,7 @@ module rxe_top
   // Chain 4s + k of the scan ports is chain k of slice s.
   rxe_slice u_slice_0 (
     .core_clk         (core_clk),
-    .core_rst_n       (slice_rst_n_q),
+    .core_rst_n       (slice_rst_n_q[0]),
     .slice_id         (3'd0),
     .scan_en          (scan_en),
     .scan_in          (scan_in[3:0]),
@@ -379,6 +386,8 @@ module rxe_top
     .resp_error       (resp_error[0]),
     .wr_request       (wr_request[0]),
     .wr_request_beats (wr_request_beats[0]),
+    .wr_more          (wr_more[0]),
+    .wr_more_beats    (wr_more_beats[0]),
     .wr_pull          (wr_pull[0]),
     .wr_valid         (wr_valid[0]),
     .wr_start         (wr_start[0]),
@@ -401,7 +410,7 @@ module rxe_top
 
   rxe_slice u_slice_1 (
     .core_clk         (core_clk),
-    .core_rst_n       (slice_rst_n_q),
+    .core_rst_n       (slice_rst_n_q[0]),
     .slice_id         (3'd1),
     .scan_en          (scan_en),
     .scan_in          (scan_in[7:4]),
@@ -428,6 +437,8 @@ module rxe_top
     .resp_error       (resp_error[0]),
     .wr_request       (wr_request[1]),
     .wr_request_beats (wr_request_beats[1]),
+    .wr_more          (wr_more[1]),
+    .wr_more_beats    (wr_more_beats[1]),
     .wr_pull          (wr_pull[1]),
     .wr_valid         (wr_valid[1]),
     .wr_start         (wr_start[1]),
@@ -450,7 +461,7 @@ module rxe_top
 
   rxe_slice u_slice_2 (
     .core_clk         (core_clk),
-    .core_rst_n       (slice_rst_n_q),
+    .core_rst_n       (slice_rst_n_q[1]),
     .slice_id         (3'd2),
     .scan_en          (scan_en),
     .scan_in          (scan_in[11:8]),
@@ -477,6 +488,8 @@ module rxe_top
     .resp_error       (resp_error[1]),
     .wr_request       (wr_request[2]),
     .wr_request_beats (wr_request_beats[2]),
+    .wr_more          (wr_more[2]),
+    .wr_more_beats    (wr_more_beats[2]),
     .wr_pull          (wr_pull[2]),
     .wr_valid         (wr_valid[2]),
     .wr_start         (wr_start[2]),
@@ -499,7 +512,7 @@ module rxe_top
 
   rxe_slice u_slice_3 (
     .core_clk         (core_clk),
-    .core_rst_n       (slice_rst_n_q),
+    .core_rst_n       (slice_rst_n_q[1]),
     .slice_id         (3'd3),
     .scan_en          (scan_en),
     .scan_in          (scan_in[15:12]),
@@ -526,6 +539,8 @@ module rxe_top
     .resp_error       (resp_error[1]),
     .wr_request       (wr_request[3]),
     .wr_request_beats (wr_request_beats[3]),
+    .wr_more          (wr_more[3]),
+    .wr_more_beats    (wr_more_beats[3]),
     .wr_pull          (wr_pull[3]),
     .wr_valid         (wr_valid[3]),
     .wr_start         (wr_start[3]),
@@ -548,7 +563,7 @@ module rxe_top
 
   rxe_slice u_slice_4 (
     .core_clk         (core_clk),
-    .core_rst_n       (slice_rst_n_q),
+    .core_rst_n       (slice_rst_n_q[2]),
     .slice_id         (3'd4),
     .scan_en          (scan_en),
     .scan_in          (scan_in[19:16]),
@@ -575,6 +590,8 @@ module rxe_top
     .resp_error       (resp_error[2]),
     .wr_request       (wr_request[4]),
     .wr_request_beats (wr_request_beats[4]),
+    .wr_more          (wr_more[4]),
+    .wr_more_beats    (wr_more_beats[4]),
     .wr_pull          (wr_pull[4]),
     .wr_valid         (wr_valid[4]),
     .wr_start         (wr_start[4]),
@@ -597,7 +614,7 @@ module rxe_top
 
   rxe_slice u_slice_5 (
     .core_clk         (core_clk),
-    .core_rst_n       (slice_rst_n_q),
+    .core_rst_n       (slice_rst_n_q[2]),
     .slice_id         (3'd5),
     .scan_en          (scan_en),
     .scan_in          (scan_in[23:20]),
@@ -624,6 +641,8 @@ module rxe_top
     .resp_error       (resp_error[2]),
     .wr_request       (wr_request[5]),
     .wr_request_beats (wr_request_beats[5]),
+    .wr_more          (wr_more[5]),
+    .wr_more_beats    (wr_more_beats[5]),
     .wr_pull          (wr_pull[5]),
     .wr_valid         (wr_valid[5]),
     .wr_start         (wr_start[5]),
@@ -646,7 +665,7 @@ module rxe_top
 
   rxe_slice u_slice_6 (
     .core_clk         (core_clk),
-    .core_rst_n       (slice_rst_n_q),
+    .core_rst_n       (slice_rst_n_q[3]),
     .slice_id         (3'd6),
     .scan_en          (scan_en),
     .scan_in          (scan_in[27:24]),
@@ -673,6 +692,8 @@ module rxe_top
     .resp_error       (resp_error[3]),
     .wr_request       (wr_request[6]),
     .wr_request_beats (wr_request_beats[6]),
+    .wr_more          (wr_more[6]),
+    .wr_more_beats    (wr_more_beats[6]),
     .wr_pull          (wr_pull[6]),
     .wr_valid         (wr_valid[6]),
     .wr_start         (wr_start[6]),
@@ -695,7 +716,7 @@ module rxe_top
 
   rxe_slice u_slice_7 (
     .core_clk         (core_clk),
-    .core_rst_n       (slice_rst_n_q),
+    .core_rst_n       (slice_rst_n_q[3]),
     .slice_id         (3'd7),
     .scan_en          (scan_en),
     .scan_in          (scan_in[31:28]),
@@ -722,6 +743,8 @@ module rxe_top
     .resp_error       (resp_error[3]),
     .wr_request       (wr_request[7]),
     .wr_request_beats (wr_request_beats[7]),
+    .wr_more          (wr_more[7]),
+    .wr_more_beats    (wr_more_beats[7]),
     .wr_pull          (wr_pull[7]),
     .wr_valid         (wr_valid[7]),
     .wr_start         (wr_start[7]),

@@ -6,6 +6,8 @@ module rxe_write_arbiter
   input  logic                   rst_n,
   input  logic [SLICES-1:0]      wr_request,
   input  logic [SLICES-1:0][3:0] wr_request_beats,
+  input  logic [SLICES-1:0]      wr_more,
+  input  logic [SLICES-1:0][3:0] wr_more_beats,
   input  logic [SLICES-1:0]      wr_valid,
   input  logic                   drained,           // a beat entered the AXI output register
   output logic [SLICES-1:0]      wr_pull,
@@ -27,6 +29,7 @@ module rxe_write_arbiter
   logic [3:0]        next_left_q;
   logic [2:0]        room_q;
   logic [2:0]        last_pick_q;
+  logic [SLICES-1:0] start_q;                  // the pull in flight starts a write
 
   // ANSWERS
   // Only the owner is ever captured, so an empty answer is always the owner's.
@@ -55,17 +58,36 @@ module rxe_write_arbiter
   assign pull_current = has_room & current_open & (current_left != 4'd0);
   assign want_new     = has_room & (!current_open | ((current_left == 4'd0) & (promote | !(|next_q))));
 
+  // OFFERS
+  // A slice's request does not yet reflect a pull that starts a write, so in
+  // that cycle the write behind it, offered on wr_more, stands in for it. A
+  // request seen while a slice's write is pulled is for its next write, which
+  // may follow with no gap.
+  logic [SLICES-1:0]      offer;
+  logic [SLICES-1:0][3:0] offer_beats;
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (wr_pull[s] & start_q[s]) begin
+        offer[s]       = wr_more[s];
+        offer_beats[s] = wr_more_beats[s];
+      end else begin
+        offer[s]       = wr_request[s];
+        offer_beats[s] = wr_request_beats[s];
+      end
+    end
+  end
+
   // ROUND ROBIN
-  // A slice's request is stale in the cycle after a pull, so pulled slices,
-  // the busy owner and the next write are left out.
   logic [SLICES-1:0] eligible;
   logic [SLICES-1:0] upper;
   logic [SLICES-1:0] pick;
   logic [2:0]        pick_index;
   logic [3:0]        pick_beats;
   logic              pull_new;
+  logic              extend;
 
-  assign eligible = wr_request & ~wr_pull & ~(owner_busy ? owner_q : '0) & ~next_q;
+  assign eligible = offer & ~next_q;
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
@@ -80,11 +102,12 @@ module rxe_write_arbiter
     pick_beats = 4'd0;
     for (int s = 0; s < SLICES; s++) begin
       pick_index = pick_index | (pick[s] ? 3'(s) : 3'd0);
-      pick_beats = pick_beats | (pick[s] ? wr_request_beats[s] : 4'd0);
+      pick_beats = pick_beats | (pick[s] ? offer_beats[s] : 4'd0);
     end
   end
 
   assign pull_new = want_new & (|eligible);
+  assign extend   = pull_new & current_open & (pick == current);
 
   // UPDATE
   always_ff @(posedge clk) begin
@@ -96,17 +119,21 @@ module rxe_write_arbiter
       room_q       <= ROOM;
       last_pick_q  <= 3'd0;
       wr_pull      <= '0;
+      start_q      <= '0;
       capture      <= '0;
     end else begin
       if (pull_new & !current_open) begin
         owner_q      <= pick;
+        owner_left_q <= pick_beats - 4'd1;
+      end else if (extend) begin
+        owner_q      <= current;
         owner_left_q <= pick_beats - 4'd1;
       end else begin
         owner_q      <= current_open ? current : '0;
         owner_left_q <= current_left - 4'(pull_current);
       end
 
-      if (pull_new & current_open) begin
+      if (pull_new & current_open & !extend) begin
         next_q      <= pick;
         next_left_q <= pick_beats - 4'd1;
       end else if (promote) begin
@@ -120,6 +147,7 @@ module rxe_write_arbiter
 
       room_q  <= room_q - 3'(pull_current | pull_new) + 3'(empty) + 3'(drained);
       wr_pull <= pull_current ? current : (pull_new ? pick : '0);
+      start_q <= pull_new ? pick : '0;
       capture <= (owner_q & wr_pull) | (promote ? next_q : '0);
     end
   end
