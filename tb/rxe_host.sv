@@ -35,6 +35,14 @@ module rxe_host (
   int stall_max = 200;
   bit active = 0;                             // set once the first reset has acted
 
+  // DIRECTED HOLDS
+  int w_cut_beats = 0;                        // hold W once this many beats of one burst are taken
+  bit w_held = 0;
+  bit aw_hold_armed = 0;                      // hold AW once a write on aw_hold_id is taken
+  bit [6:0] aw_hold_id = 0;
+  bit aw_held = 0;
+  bit b_held = 0;                             // no new response is presented
+
   // STATE
   bit [511:0] memory[longint unsigned];
   rxe_burst presented_aw;
@@ -56,6 +64,7 @@ module rxe_host (
   int aw_stall = 0;
   int w_stall = 0;
   longint unsigned outstanding = 0;
+  int ready_beat_count = 0;                   // beats of the open burst, seen by the ready policy
   longint unsigned w_idle_cycles = 0;         // no W beat offered
 
   initial begin
@@ -194,11 +203,27 @@ module rxe_host (
       axi_wready <= 0;
       aw_stall = 0;
       w_stall = 0;
+      w_cut_beats = 0;
+      w_held = 0;
+      aw_hold_armed = 0;
+      aw_held = 0;
+      ready_beat_count = 0;
     end else begin
+      // The holds are decided here from the port signals, so the ready register
+      // falls at the very edge that takes the last allowed transfer.
+      if (axi_wvalid && axi_wready) begin
+        ready_beat_count = axi_wlast ? 0 : ready_beat_count + 1;
+        if (w_cut_beats > 0 && ready_beat_count == w_cut_beats) w_held = 1;
+      end
+      if (aw_hold_armed && axi_awvalid && axi_awready && axi_awid == aw_hold_id) begin
+        aw_hold_armed = 0;
+        aw_held = 1;
+      end
+
       if (aw_stall == 0 && $urandom_range(999) < 10 * stall_percent) aw_stall = pick(stall_min, stall_max);
       if (w_stall == 0 && $urandom_range(999) < 10 * stall_percent) w_stall = pick(stall_min, stall_max);
-      axi_awready <= aw_stall == 0 && $urandom_range(99) < awready_percent;
-      axi_wready <= w_stall == 0 && $urandom_range(99) < wready_percent;
+      axi_awready <= !aw_held && aw_stall == 0 && $urandom_range(99) < awready_percent;
+      axi_wready <= !w_held && w_stall == 0 && $urandom_range(99) < wready_percent;
       if (aw_stall > 0) aw_stall--;
       if (w_stall > 0) w_stall--;
     end
@@ -216,7 +241,7 @@ module rxe_host (
         if (!current_response.stray) outstanding--;
         current_response = null;
       end
-      if (current_response == null) begin
+      if (current_response == null && !b_held) begin
         int chosen;
         longint unsigned earliest;
         chosen = -1;

@@ -270,6 +270,7 @@ module rxe_tb;
   int core_high_edges = 0;
   bit core_checks = 0;
   int cfg_low_edges = 0;
+  longint unsigned ready_low_cycles = 0;  // pkt_ready low outside the reset window
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -291,6 +292,7 @@ module rxe_tb;
       if ($isunknown({pkt_ready, fill_ready, axi_awvalid, axi_wvalid, axi_bready, fill_free_valid}))
         fail("a control output of the core domain is unknown");
       if (core_high_edges > 10 && axi_bready !== 1'b1) fail("axi_bready low outside reset");
+      if (core_high_edges > 3 && pkt_ready !== 1'b1) ready_low_cycles++;
     end
     poll_model();
   end
@@ -818,6 +820,8 @@ module rxe_tb;
       generating = 0;
       wait_idle();
 
+      // Replays murphi_case_b in both forms: 48 B then 100 B as traced, and two messages
+      // of 100 B as in the design review.
       note("case B: inline and scatter writes of two messages interleave on one ID");
       u_host.latency_min = '{32, 32, 32};
       u_host.latency_max = '{96, 96, 96};
@@ -829,11 +833,22 @@ module rxe_tb;
           u_fetcher.push(queue_b, entry, 1);
         end
         cycles(SETTLE + 2);
-        send(queue_b, 100);
+        send(queue_b, (i % 2 == 0) ? 100 : 48);
         send(queue_b, 100);
         cycles(200);
       end
       generating = 0;
+      wait_idle();
+
+      // Replays murphi_case_a: the response of C0 comes back first and must not count for W1.
+      note("case A as traced: a fast completion response, then a slow inline write");
+      u_host.latency_min = '{90, 32, 32};
+      u_host.latency_max = '{96, 40, 40};
+      for (int i = 0; i < 4; i++) begin
+        send(queue_b, $urandom_range(COMPLETION_PAYLOAD));
+        send(queue_b, 33 + $urandom_range(31));
+        cycles($urandom_range(30));
+      end
       wait_idle();
 
       note("case C: a completion ready while its own scatter write still waits");
@@ -852,6 +867,48 @@ module rxe_tb;
       wait_idle();
       u_host.awready_percent = 100;
       u_host.wready_percent = 100;
+      u_host.latency_min = '{32, 32, 32};
+      u_host.latency_max = '{40, 40, 40};
+
+      // Replays murphi_case_c: one write of the message is acknowledged while the other
+      // waits behind axi_awready, so nothing is outstanding on the ID.
+      note("case C as traced: AW held after the first write of a message");
+      for (int i = 0; i < 3; i++) begin
+        rxe_message held;
+        entry.length = 64;
+        entry.address = allocate(64, 0, 0);
+        u_fetcher.push(queue_c, entry, 1);
+        cycles(SETTLE + 2);
+        u_host.aw_hold_id = axi_id(queue_c);
+        u_host.aw_hold_armed = 1;
+        send(queue_c, 100);
+        while (!u_host.aw_held) @(posedge core_clk);
+        cycles(150);
+        held = model.next_completion(queue_c);
+        if (held == null || held.pending_bytes == 0 || u_host.outstanding != 0 || u_host.presented_aw == null)
+          fail("bench: case C did not hold the second write");
+        u_host.aw_held = 0;
+        wait_idle();
+      end
+
+      // Replays murphi_release_missed: the responses of the two writes of queue 13 come on
+      // consecutive cycles while a completion of queue 5, in the same slice, waits for the
+      // write stream.
+      note("equal compare: consecutive responses while another completion waits");
+      for (int i = 0; i < 3; i++) begin
+        u_host.b_held = 1;
+        send(queue_b, 48);
+        send(queue_b, 40 + $urandom_range(24));
+        while (u_host.outstanding < 2) @(posedge core_clk);
+        u_host.aw_held = 1;
+        send(queue_a, $urandom_range(COMPLETION_PAYLOAD));
+        cycles(60);
+        if (model.next_completion(queue_a) == null) fail("bench: no completion waiting behind the held write stream");
+        u_host.b_held = 0;
+        cycles(4 + i);
+        u_host.aw_held = 0;
+        wait_idle();
+      end
       finish_run();
     endtask
 
@@ -861,6 +918,7 @@ module rxe_tb;
       entry_t entry;
       bit [63:0] mask = 0;
       int framed[$] = '{2, 10, 4, 12, 6};
+      longint unsigned refused_before;
       configure_queue(2, 0, 4);
       configure_queue(10, 0, 4);
       configure_queue(4, 128, 4);
@@ -908,6 +966,24 @@ module rxe_tb;
       disable_mid_message(12, 2000);
       generating = 0;
       wait_idle();
+
+      note("pkt_ready on an idle engine: one cycle low for each close by a first beat");
+      refused_before = ready_low_cycles;
+      frame_case(2, 1000, 3, -1, 0, 10, 40);
+      wait_idle();
+      frame_case(2, 700, 2, -1, 0, 5, 20);
+      wait_idle();
+      if (ready_low_cycles - refused_before != 2)
+        fail($sformatf("pkt_ready low for %0d cycles over two closes by a first beat, expected 2",
+                       ready_low_cycles - refused_before));
+      refused_before = ready_low_cycles;
+      frame_case(4, 1000, 3, 1, 0, 10, 40);
+      frame_case(6, 40, 1, -1, 0, -1, 0);
+      push_strays(2);
+      wait_idle();
+      if (ready_low_cycles != refused_before)
+        fail($sformatf("pkt_ready low for %0d cycles with no close by a first beat",
+                       ready_low_cycles - refused_before));
       finish_run();
     endtask
 
@@ -1115,15 +1191,27 @@ module rxe_tb;
     endtask
 
     // RUN: CORE RESET
+    // A queue holds state while a completion of it waits or a response on its ID is due.
+    function bit holds_state(int queue);
+      bit [6:0] id = axi_id(queue);
+      if (model.queues[queue].waiting.size() > 0) return 1;
+      return u_host.responses.exists(id) && u_host.responses[id].size() > 0;
+    endfunction
+
     task run_core_reset();
       bit [63:0] all = '1;
       bit [31:0] rdata;
       bit error;
       entry_t entry;
       int start;
+      int long_queue = 24;            // split 0, fed only by the run
+      int cut_beat = 1 + $urandom_range(6);
+      int cut_queue;
+      rxe_burst cut;
 
       for (int queue = 0; queue < QUEUES; queue++) begin
         configure_queue(queue, split_choices[queue % split_choices.size()], 5);
+        if (queue == long_queue) continue;
         traffic_queues.push_back(queue);
         fed_queues.push_back(queue);
       end
@@ -1135,16 +1223,43 @@ module rxe_tb;
       generating = 1;
       cycles(2500);
 
-      note("wait for a burst in flight, with responses outstanding");
-      pause_driver();
-      u_host.wready_percent = 30;
-      start = 0;
-      while (!(axi_wvalid && !axi_wlast && u_host.w_beat_index > 0 && u_host.outstanding > 4)) begin
-        @(posedge core_clk);
-        if (++start > 20000) fail("bench: no burst in flight to cut");
-      end
+      note("slow responses, then a message on every queue");
+      // Responses due after the reset are never returned, so every write issued from
+      // here on stays outstanding until the reset.
+      u_host.latency_min = '{6000, 6000, 6000};
+      u_host.latency_max = '{6100, 6100, 6100};
       generating = 0;
       feeding = 0;
+      cycles(100);
+      for (int queue = 0; queue < QUEUES; queue++) send(queue, $urandom_range(COMPLETION_PAYLOAD));
+      start = 0;
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        while (!holds_state(queue) || model.queues[queue].started == 0) begin
+          @(posedge core_clk);
+          if (++start > 3000) fail($sformatf("bench: queue %0d holds no state before the reset", queue));
+        end
+      end
+
+      note($sformatf("hold W after beat %0d of a burst of more beats", cut_beat));
+      entry.length = 1024;
+      entry.address = ((next_buffer >> 12) + 1) << 12;
+      next_buffer = entry.address + entry.length;
+      u_fetcher.push(long_queue, entry, 1);
+      cycles(SETTLE + 2);
+      pause_driver();
+      u_host.w_cut_beats = cut_beat;
+      send(long_queue, 1024);
+      start = 0;
+      while (!u_host.w_held) begin
+        @(posedge core_clk);
+        if (++start > 3000) fail("bench: no burst long enough to hold");
+      end
+      cycles(4);
+      if (u_host.address_queue.size() == 0) fail("bench: the held burst has no address");
+      cut = u_host.address_queue[0];
+      cut_queue = cut.owner.queue;
+      if (cut.beats_seen != cut_beat || cut.beats <= cut_beat)
+        fail($sformatf("bench: held burst has %0d of %0d beats, expected %0d", cut.beats_seen, cut.beats, cut_beat));
 
       note("register access cut by the reset");
       fork
@@ -1162,15 +1277,37 @@ module rxe_tb;
           u_transport.active = 0;
           u_fetcher.active = 0;
           #(core_period * 0.2);
+          if (u_host.address_queue.size() == 0 || u_host.address_queue[0] != cut
+              || cut.beats_seen != cut_beat || u_host.outstanding == 0)
+            fail("bench: the reset cut no burst");
+          for (int queue = 0; queue < QUEUES; queue++)
+            if (!holds_state(queue)) fail($sformatf("bench: queue %0d holds no state at the reset", queue));
+          note($sformatf("reset in burst 0x%0h of %s at beat %0d of %0d, %0d writes outstanding", cut.address,
+                         cut.owner.describe(), cut_beat, cut.beats, u_host.outstanding));
           core_rst_n = 0;
-          if (u_host.w_beat_index == 0 || u_host.outstanding == 0) fail("bench: the reset cut no burst");
           forget_traffic();
         end
       join
-      u_host.wready_percent = 100;
       reset_tail(20);
       cfg_cycles(20);
       if (reg_ack !== 1'b0) fail("reg_ack high after the cut access");
+
+      // Replays murphi_reset_stale_response: the engine must count nothing of the writes
+      // that were outstanding, so a response now is stray and the next message waits for
+      // its own write.
+      note("stale response: the queue of the cut burst starts again");
+      u_host.latency_min = '{150, 32, 32};
+      u_host.latency_max = '{160, 40, 40};
+      u_host.inject_stray(axi_id(cut_queue), 2'b00);
+      configure_queue(cut_queue, 64, 4);
+      enable_queue(cut_queue, 1);
+      send(cut_queue, 48);
+      wait_idle();
+      u_register.port.check(slice_register(cut_queue % SLICES));
+      if (model.stray_responses[cut_queue % SLICES] != 1 || model.completed_count != 1)
+        fail("bench: the stale response case did not run as planned");
+      u_host.latency_min = '{32, 32, 32};
+      u_host.latency_max = '{96, 96, 96};
 
       note("fresh state: every queue again");
       foreach (used[q]) used[q] = 0;
@@ -1317,6 +1454,9 @@ module rxe_tb;
     task run_overrun();
       int full_queue = 9;
       int drop_queue = 17;
+      int table_queue = 2;
+      int refused;
+      int start;
       int others[$];
       entry_t entry;
       bit [63:0] mask = 0;
@@ -1347,6 +1487,14 @@ module rxe_tb;
       send(full_queue, 900);
       send(full_queue, 50);
       while (board.completions_acked[full_queue] < 4) @(posedge core_clk);
+
+      // Replays murphi_ring_full_release: every reserved slot gets its completion while
+      // CONSUMER is still 0.
+      u_register.port.check(queue_register(full_queue, CONSUMER));
+      u_register.port.check(queue_register(full_queue, PRODUCER));
+      u_register.port.check(queue_register(full_queue, STARTED));
+      if (model.queues[full_queue].producer != 4 || model.queues[full_queue].consumer != 0)
+        fail("bench: the ring of the full queue is not as planned");
       completed_before = model.completed_count;
       for (int i = 0; i < 6; i++) begin
         int length = (i % 3 == 0) ? 20 : (i % 3 == 1) ? 150 : 1200;
@@ -1391,6 +1539,22 @@ module rxe_tb;
       end
       cycles(SETTLE + 10);
       for (int i = 0; i < 4; i++) send(drop_queue, 600);
+      wait_idle();
+
+      // Replays murphi_table_full: with the write stream held, a queue gets more messages
+      // than its slice has room for, and the ingress must stall rather than reuse room.
+      note("more messages than the message room, write stream held");
+      u_host.aw_held = 1;
+      for (int i = 0; i < 48; i++) send(table_queue, $urandom_range(COMPLETION_PAYLOAD));
+      refused = 0;
+      start = 0;
+      while (refused < 40) begin
+        @(posedge core_clk);
+        refused = (pkt_valid && !pkt_ready) ? refused + 1 : 0;
+        if (++start > 2000) fail("pkt_ready never fell with the message room of a queue full");
+      end
+      note($sformatf("ingress stalled with %0d of 48 messages taken", 48 - u_transport.backlog_beats()));
+      u_host.aw_held = 0;
       finish_run();
     endtask
 
@@ -1399,6 +1563,7 @@ module rxe_tb;
       entry_t entry;
       standard_queues(16, 6);
       configure_queue(20, 0, 4);      // configured, never enabled
+      u_register.port.write(ENABLE_HI, 32'hFFFF_FFFF);
       feeding = 1;
       large_max = 2000;
       u_host.error_percent = '{15, 15, 15};
