@@ -782,6 +782,33 @@ module rxe_tb;
       cycles(SETTLE + 10);
       send(fifth_queue, 1100);
       wait_idle();
+
+      // Entry reads of the scatter engine and head loads keep the slice's cache port
+      // busy, so back-to-back entries for the same slice need the entry credits to hold
+      // the fill port.
+      note("entries for one slice back to back while its scatter engine reads entries");
+      feeding = 0;
+      u_fetcher.gap_percent = 0;
+      while (u_fetcher.backlog.size() > 0) @(posedge core_clk);
+      configure_queue(22, 0, 4);
+      configure_queue(30, 0, 4);
+      enable_queue(22, 1);
+      enable_queue(30, 1);
+      for (int i = 0; i < CACHE_SHARE; i++) begin
+        entry.length = 16;
+        entry.address = allocate(16, 0, 0);
+        u_fetcher.push(22, entry, i % 4 == 3);
+      end
+      cycles(SETTLE + 10);
+      for (int i = 0; i < CACHE_SHARE; i++) begin
+        entry.length = 16;
+        entry.address = allocate(16, 0, 0);
+        u_fetcher.push(30, entry, i % 4 == 3);
+      end
+      for (int i = 0; i < CACHE_SHARE / 4; i++) send(22, 64);
+      cycles(SETTLE + 10);
+      for (int i = 0; i < CACHE_SHARE / 4; i++) send(30, 64);
+      wait_idle();
       finish_run();
     endtask
 
@@ -984,6 +1011,22 @@ module rxe_tb;
       if (ready_low_cycles != refused_before)
         fail($sformatf("pkt_ready low for %0d cycles with no close by a first beat",
                        ready_low_cycles - refused_before));
+
+      // A first beat that closes its message at once leaves the slice in the cycle
+      // in which it is accepted, so a burst of them keeps pkt_ready high.
+      note("small first beats without pkt_last back to back on one slice");
+      configure_queue(17, 0, 4);
+      configure_queue(25, 32, 4);
+      mask[17] = 1;
+      mask[25] = 1;
+      set_enables(mask);
+      refused_before = ready_low_cycles;
+      for (int i = 0; i < 24; i++)
+        push_beats(1 + SLICES * (i % 4), $urandom_range(COMPLETION_PAYLOAD), 0, 1, 1, -1);
+      wait_idle();
+      if (ready_low_cycles != refused_before)
+        fail($sformatf("pkt_ready low for %0d cycles over small first beats that close at once",
+                       ready_low_cycles - refused_before));
       finish_run();
     endtask
 
@@ -1170,10 +1213,27 @@ module rxe_tb;
       u_host.inject_stray({3'd2, 4'd15}, 2'b10);
       u_host.inject_stray({3'd2, 4'd1}, 2'b00);
       cycles(400);
-      while (u_transport.backlog_beats() > 0 || !u_host.idle()) @(posedge core_clk);
+
+      // every other queue: a full share, then one entry more
+      for (int round = 0; round <= CACHE_SHARE; round++) begin
+        for (int queue = 0; queue < QUEUES; queue++) begin
+          if (queue == 5) continue;
+          entry.length = 64;
+          entry.address = allocate(64, 1, 0);
+          u_fetcher.push(queue, entry, round % 4 == 3 || round == CACHE_SHARE);
+        end
+      end
+      while (u_transport.backlog_beats() > 0 || u_fetcher.backlog.size() > 0 || !u_host.idle())
+        @(posedge core_clk);
       cycles(100);
       pause_driver();
       check_counters();
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        if (model.queues[queue].fill_drops != 1)
+          fail($sformatf("bench: queue %0d dropped %0d fill entries, expected 1", queue,
+                         model.queues[queue].fill_drops));
+        if (!used[queue]) u_register.port.check(queue_register(queue, FILL_DROPS));
+      end
       if (model.queues[3].overruns != 2 || model.dropped_messages != 2 || model.stray_beats != 2
           || model.framing_closes != 1 || model.queues[5].fill_drops != 1 || model.stray_responses[6] != 1
           || model.stray_responses[2] != 2)
@@ -1458,6 +1518,7 @@ module rxe_tb;
       int refused;
       int start;
       int others[$];
+      int single_queues[$];
       entry_t entry;
       bit [63:0] mask = 0;
       longint unsigned completed_before;
@@ -1539,6 +1600,44 @@ module rxe_tb;
       end
       cycles(SETTLE + 10);
       for (int i = 0; i < 4; i++) send(drop_queue, 600);
+      wait_idle();
+
+      // A ring of one entry is full at a distance of 1. The overrunning message comes
+      // long after the accepted one, so only STARTED and CONSUMER can refuse it.
+      note("rings of one entry on every queue of slice 0 and one queue of each other slice");
+      single_queues.delete();
+      for (int queue = 0; queue < QUEUES; queue += SLICES) single_queues.push_back(queue);
+      for (int slice = 1; slice < SLICES; slice++) single_queues.push_back(QUEUES - SLICES + slice);
+      pause_driver();
+      foreach (single_queues[i]) begin
+        int queue = single_queues[i];
+        if (used[queue]) u_register.port.write(queue_register(queue, RING_SIZE), 0);
+        else configure_queue(queue, 0, 0);
+        reading[queue] = 0;
+        mask[queue] = 1;
+      end
+      set_enables(mask);
+      serving = 1;
+      foreach (single_queues[i]) send(single_queues[i], 8 + i);
+      foreach (single_queues[i])
+        while (board.completions_acked[single_queues[i]] < planned[single_queues[i]]) @(posedge core_clk);
+      cycles(20);
+      foreach (single_queues[i]) begin
+        byte unsigned payload[];
+        random_payload(payload, 20);
+        u_transport.push_message(single_queues[i], 20, payload);
+      end
+      while (u_transport.backlog_beats() > 0) @(posedge core_clk);
+      cycles(100);
+      pause_driver();
+      foreach (single_queues[i]) begin
+        u_register.port.check(queue_register(single_queues[i], OVERRUNS));
+        if (model.queues[single_queues[i]].overruns != 1)
+          fail($sformatf("bench: queue %0d with a full ring of one entry has %0d overruns",
+                         single_queues[i], model.queues[single_queues[i]].overruns));
+        reading[single_queues[i]] = 1;
+      end
+      serving = 1;
       wait_idle();
 
       // Replays murphi_table_full: with the write stream held, a queue gets more messages
