@@ -7,11 +7,17 @@ S1 to S6). Every finding was shown with a concrete failing case, and the plan
 or the interface specification was changed for each. The review recomputed
 the slice outline, the die ratio, the pin counts on the north edge and the
 slice edge, and the 12-edge latency path on an idle engine, and found them
-sound.
+sound. The outline and the die were later derived again from the synthesis
+count (plan, Slice outline).
 
-The last column names the run or check that covers each finding. None of
-them has been run yet. A later change to the architecture is reviewed the
-same way and added here.
+Findings M1 to M3 are protocol rules that the model check showed to be
+necessary, and B1 to B3 are cases that the testbench and the sign-off runs
+found in the built design. Each became a design fix.
+
+The last column names the bench runs, run records and checks that cover each
+finding. Bench runs are named as in the plan, Testbench, and all eleven pass
+on seed 1 on the RTL of commit ca4a70a. Run records are named by title. A
+later change to the architecture is reviewed the same way and added here.
 
 .. list-table::
    :header-rows: 1
@@ -29,11 +35,16 @@ same way and added here.
        caps the port at 0.5 beats a cycle. ``axi_awready`` has the same
        problem.
      - high
-     - The two ready inputs drive the load enables of the AXI output register
-       and its two-entry skid buffer directly. This is the one unregistered
-       port path (plan, Port budgets).
-     - Bench runs ``workload`` (ready high) and ``stalls``. Slow-corner timing
-       of the ready input paths at the top's first placement.
+     - The two ready inputs drive the load enables of the AW and W output
+       registers directly. These registers sit at the head of a 5-entry
+       queue, which every beat from the merge chain enters, so the ready
+       inputs reach nothing but the load enables and the pointers. The queue
+       is 5 deep because a beat frees its room 5 edges after its pull. This
+       is the one unregistered port path (plan, AXI output stage and Port
+       budgets).
+     - Bench runs ``workload`` (ready high) and ``stalls``. "Top placement
+       and the spine's routing demand" (the ready and select paths meet setup
+       after repair in runs T2 to T6).
    * - R2
      - Counting responses per message credits them to the wrong write. The
        response to an earlier completion makes a later message look done after
@@ -45,7 +56,9 @@ same way and added here.
        ID, completions included. The issue count is stored at the message's
        final write, and release waits for that write and for the response
        counter to reach the stored count.
-     - Bench run ``ordering``. The message model of the model check.
+     - Bench run ``ordering``, with cases A, B and C as traced. Cases A, B and
+       C are covers of the message model, and the three counting variants
+       fail (model-checking notes, Rejected variants).
    * - R3
      - A core reset in the middle of an 8-beat burst leaves the host counting
        the old burst, and a response outstanding across the reset completes a
@@ -54,7 +67,10 @@ same way and added here.
      - ``core_rst_n`` also resets the AXI write link at both ends. No port
        takes a transfer in reset, and the framing rules discard a cut
        message.
-     - Bench run ``core_reset``.
+     - Bench run ``core_reset``, which resets inside an 8-beat burst with
+       writes outstanding and replays the stale-response trace. The variant
+       whose host keeps its writes through the reset fails
+       (model-checking notes).
    * - R4
      - A clock-gated queue context sees no clock edge during reset, because
        nothing asks for an update, and keeps its old state, so its
@@ -63,7 +79,8 @@ same way and added here.
      - high
      - The synchronized reset is part of every clock gate's enable, and the
        interface specification states a minimum reset width.
-     - Bench run ``core_reset``. The four-state simulation after reset.
+     - Bench run ``core_reset``. The four-state simulation, in which no
+       control output of the top is unknown after reset (commit f9170ef).
    * - R5
      - A first beat of another message arrives while the merger is locked in
        the open message's burst, or a last beat comes early. The burst never
@@ -71,7 +88,8 @@ same way and added here.
      - high
      - The framing rules close the open message with status framing, drop
        stray beats and pad the open burst with zero-strobe beats.
-     - Bench run ``framing``.
+     - Bench run ``framing``, which also checks the one-cycle drop of
+       ``pkt_ready`` at a close.
    * - R6
      - A beat that spans two scatter entries of different alignment needs two
        rotate amounts, and one amount misplaces part of it.
@@ -88,7 +106,8 @@ same way and added here.
      - Completions and inline data go out as single-beat writes, each
        launched once both of its rows are held. Only scatter bursts have
        several beats.
-     - ``write_beats_per_kcycle`` of bench run ``workload``.
+     - ``write_beats_per_kcycle`` of bench run ``workload``, 940 W beats per
+       1,000 cycles (commit ca4a70a). See also B3.
    * - R8
      - Merging the four rows in the band sends four merge buses through the
        spine's north cut, far more wires than the spine has vertical tracks
@@ -97,8 +116,9 @@ same way and added here.
      - The row registers form a chain up the spine, closed by one register
        at its north end. Each cut carries one merge bus and the latency stays
        at 12 edges.
-     - A run record of the global routing of the first top floorplan, with
-       the congestion at each spine cut.
+     - "Top placement and the spine's routing demand" (the 40 um spine
+       overflowed and was widened to 60 um, runs T2 to T4) and "Top from
+       placement to GDS" (run T9 routes with no violation).
    * - R9
      - The top touches the slice's M6 power pins only where its straps cross
        them. With contacts 40 um apart the drop along M6 over the macros
@@ -107,8 +127,9 @@ same way and added here.
      - medium
      - M7 straps about every 10 um over the slices. The slice's IR analysis
        takes its sources only at those contacts.
-     - The ``ir`` checks of the slice's and the top's sign-off, which need
-       routed layouts.
+     - The ``ir`` check of the slice's sign-off. In "Slice sign-off runs"
+       the drop was 1.84% on VDD (run S9), and the denser slice grid that
+       followed has not been judged. Open.
    * - S1
      - A message cut off at the dispatcher (its queue disabled mid-message, or
        a first beat for another slice's queue while it is open) leaves an AXI
@@ -117,7 +138,7 @@ same way and added here.
      - The dispatcher samples the enable on the first beat and keeps it for
        the message. It applies the framing rules itself and sends an abort
        beat to the slice that owns the open message.
-     - Bench run ``framing``.
+     - Bench runs ``framing`` and ``errors``.
    * - S2
      - An inline write can overwrite host inline data that the host has not
        yet read.
@@ -131,7 +152,8 @@ same way and added here.
      - Freed slots are returned on ``fill_free_*`` and the fetcher keeps each
        queue within its share. An entry beyond the share is dropped and
        counted, so the fill port never waits on one queue.
-     - Bench run ``overrun``.
+     - Bench run ``overrun``, which reads ``FILL_DROPS`` on every queue. See
+       also B2.
    * - S4
      - A message starts on a partly loaded descriptor and misplaces every
        later message of its queue.
@@ -145,7 +167,7 @@ same way and added here.
      - A ring slot is reserved at each message's first beat. With none free
        the message is discarded in the slice, counted in ``OVERRUNS`` and
        flagged, so the slice input always drains.
-     - Bench run ``overrun``.
+     - Bench run ``overrun``, with one-entry rings on every slice.
    * - S6
      - A core reset during a register access gives the next access a stale
        acknowledge.
@@ -153,4 +175,66 @@ same way and added here.
      - After a core reset the core side ignores the request until it has seen
        it low. A stretched core-reset flag, synchronized into ``cfg_clk``,
        ends an unacknowledged access with ``reg_error``.
-     - Bench run ``core_reset``.
+     - Bench runs ``core_reset`` and ``cfg_reset``.
+   * - M1
+     - With two message-table entries, three back-to-back short messages
+       take entry 0 again while the first message's released completion
+       still waits for the write stream.
+     - high
+     - A first beat whose queue has no free entry waits in the slice's input
+       buffer with its credit held. An entry is freed when its completion is
+       issued, not when it is released. Each queue has room for 8 messages
+       in this build.
+     - Bench run ``overrun``, which holds ``axi_awready`` low and checks that
+       ``pkt_ready`` falls. The first-beat variant fails in the tracker
+       model (model-checking notes).
+   * - M2
+     - Two messages reserve both slots of a two-slot ring. A release that
+       also waits for ring space waits for the host, which waits for a
+       completion, and both stop.
+     - high
+     - The release never looks at ``CONSUMER``. The ring slot is reserved
+       when the message is accepted.
+     - Bench run ``overrun``, with both completions written while
+       ``CONSUMER`` is 0. The ring-space variant deadlocks in the message
+       model.
+   * - M3
+     - A queue meets its stored count only in a cycle in which another
+       queue holds the release stage, and the next response moves the count
+       past it. With a compare for equality both of its messages wait for
+       good.
+     - high
+     - A message is released when the response count has reached or passed
+       the stored count, modulo 256. A queue has at most 16 writes
+       outstanding, well within half the counter range.
+     - Bench run ``ordering``, with two responses of one queue on
+       consecutive cycles while another queue's completion waits. The
+       equality variant deadlocks in the tracker model.
+   * - B1
+     - A message closed by a framing rule before its first scatter byte
+       still took its queue's next descriptor, which was then lost to the
+       message that should have used it.
+     - high
+     - A message takes a descriptor only with its first scatter byte.
+     - Bench runs ``framing`` and ``scatter`` (commit ca4a70a).
+   * - B2
+     - An entry dropped for a full cache share left the rest of its
+       descriptor behind and was never reported freed, so the fetcher's count
+       of the share no longer matched the cache.
+     - high
+     - The rest of the descriptor is dropped with the entry, and its slots
+       are reported freed on ``fill_free_*``.
+     - Bench run ``overrun`` (commit ca4a70a).
+   * - B3
+     - The ``workload`` run wrote 845 W beats per 1,000 cycles against the
+       bound of 900, and the bench check of sign-off run S7 failed on it.
+       The top cannot use ``wr_request`` in the cycle after a starting pull,
+       so a slice's single-beat writes left gaps between them.
+     - high
+     - The slice offers the write behind a single-beat write on ``wr_more``,
+       so the top can start it with the next pull (interface specification,
+       Flow control). Short pieces take single-row staging reads, and the
+       credit loop is shorter.
+     - Bench run ``workload``, 940 W beats per 1,000 cycles (commit
+       ca4a70a). The bench check of sign-off run S9 ("Slice sign-off
+       runs").

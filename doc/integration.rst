@@ -25,10 +25,11 @@ The Makefile builds every view below from a clean checkout.
      - the slice
      - the top with the slice's GDS merged at its eight placements
    * - LEF abstract
-     - outline, signal pins on M4, M5 and M6, power pins on M6, obstructions
-       on M1 to M6
-     - outline, signal pins on the north and west edges, power pins on M9,
-       obstructions on M1 to M8
+     - outline of 250.56 x 85.05 um, signal pins on M4 and M6 along the
+       spine-facing edge, power pins on M6, obstructions on M1 to M6
+     - outline of 562.14 x 401.49 um, signal pins on M5 on the north edge and
+       on M4 and M6 on the west edge, power pins on M9, obstructions on M1 to
+       M8
    * - Liberty
      - slow (SS, 0.63 V, 100 C), typical (TT, 0.7 V, 25 C) and fast (FF,
        0.77 V, 0 C)
@@ -55,14 +56,17 @@ Points to note:
   Staging is four ``fakeram_256x64`` side by side (the plan, Memories).
 * Neither level has a combinational path from an input to an output. Every
   functional port of the top is registered next to its pin, except the two
-  AXI ready inputs, which drive the load enables of the AXI output stage.
+  AXI ready inputs, which drive the load enables of the AW and W output
+  registers at the head of the AXI output stage's 5-entry queue.
 
 Placement of the slices
 -----------------------
 
-All eight slices are the same GDS. The west column is placed R0 and the east
-column MY, which mirrors the spine-facing pins onto the east column's west
-edge and keeps their vertical order.
+All eight slices are the same GDS, 250.56 x 85.05 um. They stand in two
+columns beside a 59.94 um spine, in four rows with 9.99 um channels between
+them and a 30.24 um band on top, in a die of 562.1 x 401.5 um. The west
+column is placed R0 and the east column MY, which mirrors the spine-facing
+pins onto the east column's west edge and keeps their vertical order.
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +96,8 @@ Pin order
 The three north-edge interfaces run west to east as packet ingress, scatter
 fill and AXI write. Every bus runs from bit 0 at its west end upward, so byte
 lane 0 of every data bus is its westmost lane. Within a segment the data bus
-comes first and its control follows. The neighbouring blocks' pins must run in
+comes first and its control follows. On the AXI write data each lane's strobe
+follows the lane's eight data bits. The neighbouring blocks' pins must run in
 the same order, so that no wires cross between them.
 
 .. list-table::
@@ -103,8 +108,8 @@ the same order, so that no wires cross between them.
      - Order, west to east
    * - Packet ingress
      - 540
-     - ``pkt_data[0]`` to ``pkt_data[511]``, ``pkt_length[0]`` to
-       ``[15]``, ``pkt_queue[0]`` to ``[7]``, ``pkt_first``, ``pkt_last``,
+     - ``pkt_data[0]`` to ``pkt_data[511]``, ``pkt_queue[0]`` to ``[7]``,
+       ``pkt_length[0]`` to ``[15]``, ``pkt_first``, ``pkt_last``,
        ``pkt_valid``, ``pkt_ready``
    * - Scatter fill
      - 154
@@ -113,23 +118,25 @@ the same order, so that no wires cross between them.
        ``fill_free_queue[0]`` to ``[7]``, ``fill_free_count[0]`` to ``[5]``
    * - AXI write
      - 683
-     - ``axi_wdata[0]`` to ``axi_wdata[511]``, ``axi_wstrb[0]`` to ``[63]``,
-       ``axi_wlast``, ``axi_wvalid``, ``axi_wready``, ``axi_awid[0]`` to
+     - for each lane ``n`` from 0 to 63, ``axi_wdata[8n]`` to ``[8n+7]``
+       and ``axi_wstrb[n]``, then ``axi_wlast``, ``axi_wvalid``,
+       ``axi_wready``, ``axi_awvalid``, ``axi_awready``, ``axi_awid[0]`` to
        ``[6]``, ``axi_awaddr[0]`` to ``[63]``, ``axi_awlen[0]`` to ``[7]``,
        ``axi_awsize[0]`` to ``[2]``, ``axi_awburst[0]`` to ``[1]``,
        ``axi_awcache[0]`` to ``[3]``, ``axi_awprot[0]`` to ``[2]``,
-       ``axi_awvalid``, ``axi_awready``, ``axi_bid[0]`` to ``[6]``,
-       ``axi_bresp[0]`` to ``[1]``, ``axi_bvalid``, ``axi_bready``
+       ``axi_bvalid``, ``axi_bready``, ``axi_bid[0]`` to ``[6]``,
+       ``axi_bresp[0]`` to ``[1]``
 
-The pin layer and pitch are derived in the plan, Top band and north pins, and
-the top's LEF gives each pin's position. This order needs the acceptance of
+The 1,377 pins are on M5 at 0.2 um each, centred on the spine, so they span
+about 275 um of the 562 um edge (the plan, Top band and north pins). The
+top's LEF gives each pin's position. This order needs the acceptance of
 the owners of the receive transport block, the descriptor fetcher and the
 host interface block, and a change to it is a change of the top's floorplan.
 
-The west edge carries the register port, ``core_clk``, ``cfg_clk``, both
-resets, ``scan_en``, ``test_mode`` and the scan ports. The register port
-and the clocks sit beside the band, and each row's scan pins beside the band
-or channel that leads to that row.
+The west edge carries 164 pins on M4 and M6, all beside the north band,
+where top wires can turn. From the north they are ``core_clk``, ``cfg_clk``,
+both resets, ``test_mode``, ``scan_en``, the register port and the 37 scan
+inputs and outputs.
 
 Clocks and resets
 -----------------
@@ -196,7 +203,8 @@ Driver programming
 ------------------
 
 Queue ``q`` lives in slice ``q[2:0]`` as local queue ``q[7:3]``. It exists
-when ``q[7:3]`` is below the queue count in ``CONFIG``. After a core reset
+when ``q[7:3]`` is below the queue count in ``CONFIG``, which is 4 in this
+build, so queues 0 to 31 exist. After a core reset
 every queue is disabled and its registers are 0.
 
 To bring up a queue:
@@ -242,10 +250,9 @@ for a slice rebuild:
   ``QUEUES_PER_SLICE`` comes from the package that both levels read, and the
   instance number arrives on the ``slice_id`` input, so one netlist serves all
   eight placements.
-* The slice's wide pins face the spine and its narrow pins sit on its north
-  edge near the spine corner. The top's spine registers for each row are
-  placed against them and timed to the slice budgets in the plan, Port
-  budgets.
+* Every slice pin is on the spine-facing edge, the narrow ones at its north
+  end. The top's spine registers for each row are placed against them and
+  timed to the slice budgets in the plan, Port budgets.
 * The top's clock tree balances its registers to the insertion delay in the
   slice's timing views.
 * The top's M7 straps cross the slice's M6 power pins at the same points in

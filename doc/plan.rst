@@ -9,10 +9,11 @@ identical hardened slices under a shared top. What is seen at the ports and
 registers is given in the interface specification, and this plan does not
 repeat it.
 
-Every figure in this plan is a derivation or an estimate made before the first
-synthesis. Figures that rest on the macros' Liberty, which exists for the
-typical corner only, are estimates too. Measured figures are kept with the
-runs.
+The derivations and estimates below were made before the first synthesis.
+Where the build has since settled a figure, the measured value follows the
+derivation with the run or commit that gave it, and the run records keep the
+details. Figures that rest on the macros' Liberty, which exists for the
+typical corner only, are estimates.
 
 Levels
 ------
@@ -24,24 +25,39 @@ Levels
      - Module
      - Instances
      - Own cells (estimate)
+     - Own cells (synthesis)
      - Macros
    * - top
      - ``rxe_top``
      - 1
      - 14,000 (dispatcher, merger, register port)
+     - 25,250, 11,339 of them flops (runs T1 to T6)
      - none
    * - slice
      - ``rxe_slice``
      - 8 (``u_slice_0`` to ``u_slice_7``)
      - 28,000
+     - 38,842 at four queues, 13,049 of them flops
      - 4 x ``fakeram_256x64``, 2 x ``fakeram7_128x64``
 
-The engine has about 238,000 cells and 48 macros. The slice serves
-``QUEUES_PER_SLICE`` local queues, set in ``rxe_pkg`` to 8. We choose its
-final value between 4 and 12 after the first synthesis, to bring the slice
-nearest 28,000 cells. Top and slice read it from the same package, so the
-slice is never instantiated with a parameter override and one hardened slice
-serves all eight places.
+We estimated the engine at about 238,000 cells. By the synthesis counts in
+the table it has about 336,000 cells and 48 macros. The slice count is from
+the synthesis that set the slice's outline, recorded in "Slice outline from
+the first synthesis", and the top's is from "Top placement and the spine's
+routing demand".
+
+The slice serves ``QUEUES_PER_SLICE`` local queues. The value was to be
+chosen between 4 and 12 after the first synthesis, to bring the slice nearest
+28,000 cells. The first count (commit f41b3a3) missed the estimate at every
+setting, with 36,662 cells at 4 queues, 44,201 at 8 and 49,612 at 12, so
+``rxe_pkg`` sets it to 4. The trial syntheses in "Slice outline from the
+first synthesis" give higher counts at the same settings (40,688, 48,528 and
+53,688). Most of the excess is
+in the eight-beat input buffer (4,291 flops at 8 queues) and the realigner
+(3,057 flops), neither of which depends on the queue count. With four queues
+each queue owns 64 staging rows and 32 cache slots. Top and slice read the
+constant from the same package, so the slice is never instantiated with a
+parameter override and one hardened slice serves all eight places.
 
 * The clocks are ``core_clk`` (1.0 GHz) and ``cfg_clk`` (200 MHz,
   asynchronous to ``core_clk``). Slices see ``core_clk`` only.
@@ -161,6 +177,14 @@ A slice raises ``wr_request`` at the edge that launches the staging read of a
 single-beat write, and the top pulls the write beat by beat (interface
 specification, Flow control).
 
+The slice also offers the write behind a single-beat write on ``wr_more`` and
+``wr_more_beats``, which stand in for its request in the cycle after a
+starting pull. The top can then start that write with the next pull and
+leave no gap between short writes of one slice. Together with single-row
+staging reads for short pieces and a shorter credit loop, this took the
+``workload`` run from 845 to 940 W beats per 1,000 cycles (commits 3d0213d
+and ca4a70a), against the bound of 900.
+
 Merge chain
 ~~~~~~~~~~~
 
@@ -172,9 +196,27 @@ output stage in the band (edge 12). Only one merge bus therefore runs up the
 spine. AW and the first W beat of a burst leave together, and W beats of one
 burst are never interleaved with another's.
 
-The AXI output register and its two-entry skid buffer load on
-``axi_awready`` and ``axi_wready`` directly (see Port budgets). Write
-responses pass a port register and go to the slice named by
+AXI output stage
+~~~~~~~~~~~~~~~~
+
+The plan had the AXI output register backed by a two-entry skid buffer. As
+built, the chain register feeds a 5-entry queue, and the AW and W output
+registers at its head take ``axi_awready`` and ``axi_wready`` directly as
+their load enables. A beat enters the queue whether or not it goes straight
+to the output registers, so only the pointers depend on the ready inputs.
+The queue is 5 entries deep because a beat frees its room 5 edges after its
+pull. The write arbiter keeps one unit of room for each entry, spends one a
+pull and gets one back when a beat enters the output register. Five entries
+therefore hold every beat that was pulled before the arbiter learns that the
+host has stopped taking beats, and still allow one pull a cycle. A first W
+beat loads only together with its AW, so both appear in one cycle.
+
+The queue's read pointer and empty flag select the data and strobe flops
+along about 275 um of pins. Each group of eight lanes has its own copy of
+both, to avoid the -705 ps select path that the shared skid count gave in
+run T6.
+
+Write responses pass a port register and go to the slice named by
 ``axi_bid[6:4]``, with ``axi_bid[3:0]`` as the local queue and any
 ``axi_bresp`` other than 0 as an error.
 
@@ -249,11 +291,17 @@ The completion's AW and W beat must be valid at the AXI port by edge 13
      - AXI output register
      - top, north band
 
-That is 12 edges against the bound of 13, with one spare. Two of these paths
-run the full height of the spine (about 306 um) in one cycle: edge 2 from the
-port register to row 3's dispatch register, and edge 11 from row 3's merge
-register through four multiplexers to the north end. We check both at the
-slow corner at the top's first placement.
+That is 12 edges against the bound of 13, with one spare. The table counts
+from the edge that launches the beat. The interface specification, Latency,
+counts from the edge that takes it, one later, so the same path is 11 edges
+there. The ``latency`` bench run measures 11 edges in that count (commits
+a1b7c29 and 3d0213d), as the table predicts. The slice is pulled at edge 8
+and loads its write-request register at edge 9.
+
+Two of these paths run the full height of the spine in one cycle: edge 2
+from the port register to row 3's dispatch register, and edge 11 from row 3's
+merge register through four multiplexers to the north end. Both meet setup
+after repair in the top's placements (runs T2 to T6).
 
 Memories
 --------
@@ -287,17 +335,20 @@ Floorplan
 
 ::
 
-                  north edge: pkt_* | fill_* | axi_*   (byte lane 0 west)
+          north edge: pkt_* | fill_* | axi_*, 275 um centred on the spine
    +------------------------------------------------------------------+
-   | register port | north band: port registers, AXI output stage     |  30 um
+   | register port | north band: port registers, AXI output stage     |  30.24 um
    +----------------------------+-------+-----------------------------+
-   | slice 0 (R0)        ports >| spine |< ports        slice 1 (MY)  |  69 um
-   +----------------------------+       +-----------------------------+  10 um channel
+   | slice 0 (R0)        ports >| spine |< ports        slice 1 (MY)  |  85.05 um
+   +----------------------------+       +-----------------------------+  9.99 um channel
    | slice 2                    |       |                     slice 3 |
    | slice 4                    |       |                     slice 5 |
    | slice 6                    |       |                     slice 7 |
    +----------------------------+-------+-----------------------------+
-               216 um               40 um             216 um
+              250.56 um          59.94 um           250.56 um
+
+The drawing gives the floorplan as built. The derivations below start from
+the plan's estimates, and each is followed by what the build settled.
 
 Slice outline
 ~~~~~~~~~~~~~
@@ -317,25 +368,41 @@ a 40 um spine, four rows (height ``h``), three 10 um channels and a 30 um band,
 first synthesis's cell area so that cells, taps and macros fill 52% of the
 core, and the rest of the floorplan moves with it.
 
-Inside the slice the six macros form a block at the far end from the spine.
-The four staging macros stand in a row with pin channels of about 3 um, and
-the two cache macros sit under two of them, which gives a block of about
-76 x 64 um. The macros' pins all lie on one edge, and the macros are oriented
-so that this edge faces the logic. The realigner and the write-request
-register sit against the spine edge.
+The synthesis at four queues takes 6,328 um2 of logic, 7,279 um2 once every
+flop is a scan flop. With 85 um2 of taps and 3,531 um2 of macros, 52% needs a
+core of 20,950 um2. The 60 um spine and the band and channels as built make
+the die ``2W + 61.02`` wide and ``4H + 61.32`` high, so 1.4:1 gives
+``W = 2.8 H + 12.4``. On the row and site grid this gives a slice of
+250.56 x 85.05 um (4,640 sites by 315 rows), which starts at 52.0% after the
+scan swap ("Slice outline from the first synthesis", run S6). At 216 x 69 um
+the same logic would have started at about 86%.
+
+Inside the slice the six macros form a block at the west end, away from the
+spine edge. The four staging macros stand in a row along the north edge and
+the two cache macros sit under the two westmost. The macros are mirrored so
+that their pins face east, into 6 um pin channels and towards the logic.
+The channels leave 4 um of rows between the halos, because hold repair
+places buffers there. The realigner and the write-request register sit
+against the spine edge.
 
 Slice pins
 ~~~~~~~~~~
 
-The wide ports sit on the spine-facing edge in bit order: the beat inputs
-(537 pins) and the write-request outputs (608 pins), 1,145 in all. That is
-about 17 pins per um on a 69 um edge. Pins on every second M4 and M6 track
-give about 1,260 places, so the wide ports fill 91% of them. Pin access is
-checked at the slice's first global route.
+The plan put the wide ports (1,145 pins) on the spine-facing edge, at about
+17 pins per um on a 69 um edge, and the narrow ports (about 245 pins) on the
+north edge near the spine corner.
 
-The narrow ports (clock, reset, slice ID, scan, entries, free reports,
-responses and the register bus, about 245 pins) sit on the north edge within
-about 24 um of the spine corner, on every second M5 track.
+The build puts every port on the spine-facing edge, on M4 and M6, from the
+north end down. The narrow ports (clock, reset, slice ID, scan, free
+reports, responses, register bus and fill entries) come first, then the beat
+controls, ``wr_pull``, the request and ``wr_more`` pins and the
+write-request fields. Each byte of ``beat_data`` sits next to the same byte
+of ``wr_data``, so both buses keep one order in the spine. That is 1,395
+pins over 83 um, about 17 pins per um. The narrow ports left the north edge
+because their wires, about 490 from the two slices of a row, had to turn
+into a 10 um channel that holds about 270 horizontal tracks (runs T7 and T8,
+"Top from placement to GDS"). The detailed router reaches every pin with no
+violation (runs S7 and S9).
 
 The east column is the same GDS placed MY. The mirror keeps the vertical
 order of the wide pins, so both slices of a row line up with the same spine
@@ -344,13 +411,18 @@ registers.
 Top band and north pins
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The north edge carries 1,377 pins: packet ingress 540, scatter fill 154
-(including ``fill_free_*``) and AXI write 683. At one pin every seventh M5
-track (0.336 um) they take 463 um of the 473 um edge, about 2.9 pins per um.
-The segments run west to east as packet, fill and AXI write. This puts the
-packet segment west of the spine and most of the AXI segment east of it, with
-the fill segment near the spine. The pin order is given in the integration
-notes.
+The north edge carries 1,377 pins on M5 (packet ingress 540, scatter fill
+154 including ``fill_free_*``, and AXI write 683). The segments run west to
+east as packet, fill and AXI write, and the order within each is given in
+the integration notes.
+
+The plan spread them over the whole edge at one pin every seventh M5 track.
+In run T1 the AXI output registers stood near the spine, where the ready
+inputs and the merge chain pull them, and the far data pins missed setup by
+76 ps through 230 um of wire. The pins now take 0.2 um each and are centred
+on the spine, which gives a span of 275 um and keeps every port register
+within about 150 um of the spine ("Top placement and the spine's routing
+demand", run T2).
 
 The port registers and the AXI output stage sit under their pins, and the
 band's height is set by its horizontal wires. The worst cut carries the AXI
@@ -376,6 +448,16 @@ A 40 um spine has 1,111 M3, 833 M5 and 625 M7 tracks, 2,569 in all, so each
 cut is about 54% full before power straps. A top wire over a slice can only
 use M7 and must turn in the band, the spine or a channel.
 
+The built spine is 59.94 um (1,110 sites). At 40 um the global route of the
+top overflowed by 146,311 tracks (run T2). About 2,200 nets crossed each of
+the middle cuts, the plan's 1,400 wires and some 800 local nets of the
+spine's own logic, which came out at 1.8 times its estimate and filled the
+spine's rows with registers and repair buffers. At 60 um the overflow fell
+to 847 (run T3), and the cut above row 0 was still 249 tracks over on M3 in
+run T4. In the routed top (run T9) the cut above row 1 is 214 tracks short on
+M3 with room on M5 and M7, the router moves that demand up, and the detailed
+route ends with no violation.
+
 This is why the merge is a chain. With the four row buses merged in the band,
 the cut above row 0 carries four merge buses (about 2,400 wires) on top of the
 broadcast, fill and narrow wires, about 3,200 in all, 125% of the tracks.
@@ -385,14 +467,17 @@ and the latency stays at 12 edges.
 Channels and die
 ~~~~~~~~~~~~~~~~
 
-The channels between stacked slices carry each slice's narrow wires from the
-spine to its north edge, about 250 wires on each side of the spine with the
-scan chains. 10 um of channel gives 364 tracks on M4 and M6, about 70% full,
-and stays within the specification's 12 um.
+The plan routed each slice's narrow wires from the spine through the
+channel to its north edge, about 250 wires on each side of the spine, in
+10 um of channel. After repair only about 270 horizontal tracks remained
+there, and the channel mouths overflowed (run T7). Since every slice port is
+on the spine edge, the channels carry none of the slices' pins. They are
+9.99 um (37 rows), within the specification's 12 um.
 
-The blocks take 472 x 336 um (two slices and the spine across, band, four
-slices and three channels down). With a small margin at the edges the die is
-about 473 x 338 um, 160,000 um2, at 1.40:1 with the long edge north.
+The plan's blocks took 472 x 336 um. As built, two slices and the spine
+across make 561.06 um, and the band, four slices and three channels down make
+400.41 um. With a margin of 0.54 um at each edge the die is 562.1 x 401.5 um,
+about 225,700 um2, at 1.40:1 with the long edge north.
 
 Layers
 ~~~~~~
@@ -406,15 +491,18 @@ Clocking and test
 Clock trees
 ~~~~~~~~~~~
 
-Each slice has its own ``core_clk`` tree from its clock pin on the north edge
-near the spine corner. The top's ``core_clk`` enters on the west edge, runs
+Each slice has its own ``core_clk`` tree from its clock pin at the north end
+of its spine edge. The top's ``core_clk`` enters on the west edge, runs
 along the band to the north end of the spine and down the spine, with a tap
 for each row that drives the clock pins of its two slices and the row's
 registers. Branches along the band reach the port registers and the AXI
 output stage. The top balances its band and spine registers to the slices'
 insertion delay as given by the slices' timing views, so that a path from a
 spine register into a slice sees no more skew than a path inside either
-level.
+level. The views must be written on the slice's extracted wires. Views
+without them left the slices' registers 109 to 124 ps behind the top's in
+run T8, and with them the slices' registers sit within 15 ps of the top's
+mean at SS and FF (run T9).
 
 ``cfg_clk`` enters on the west edge and drives only the register port's
 ``cfg_clk`` side at the west end of the band, a small tree.
@@ -475,8 +563,9 @@ Every flip-flop is a scan flop. Chains are stitched by placement, one clock
 domain each, and none ends on a synchronizer's first stage. Each slice has
 four chains, declared in the slice RTL, and the top adds four ``core_clk``
 chains and one ``cfg_clk`` chain. The top's pins for them are listed in the
-interface specification, Clocks, resets and test. A slice chain holds about
-2,250 flops (estimate), 22.5 us a load at the shift clock.
+interface specification, Clocks, resets and test. We estimated about 2,250
+flops a slice chain. With 13,049 flops a slice at four queues a chain holds
+about 3,260, 32.6 us a load at the shift clock.
 
 .. list-table::
    :header-rows: 1
@@ -529,6 +618,12 @@ drops ``j r L^2 / 8`` at its middle, which is about 7.5 mV (1.1%) for contacts
 40 um apart, more than the slice's whole share, and about 0.5 mV for 10 um.
 These are estimates from the kit's layer resistance and the 3 mW a macro.
 
+The estimate is short of the measurement. With M6 straps every 10.8 um and
+M5 straps of 0.12 um the slice's worst static drop was 1.84% on VDD and
+1.46% on VSS, at the cache macros' supply pins (run S9). The slice grid now
+has M6 straps every 5.4 um and M5 straps of 0.216 um. That grid has not yet
+been judged by a whole sign-off run.
+
 Port budgets
 ------------
 
@@ -565,15 +660,19 @@ uncertainty (150 ps on ``cfg_clk``).
 Every top port is registered next to its pin with no logic in front of the
 flop, except the two AXI ready inputs. A registered ready cannot make a legal
 AXI stream at one beat a cycle (a beat is either lost or sent twice), so
-``axi_awready`` and ``axi_wready`` drive the load enables of the AXI output
-register and its two-entry skid buffer directly. That path has
+``axi_awready`` and ``axi_wready`` drive the load enables of the AW and W
+output registers at the head of the 5-entry queue directly. That path has
 1000 - 450 - 30 = 520 ps to reach about 670 flop enables, which is why the
-output stage sits right under its pins. We time it at the slow corner at the
-top's first placement.
+output stage sits under its pins. The ready inputs reach nothing else in the
+stage. The scan and test pins hold still in ``func`` and get a small outside
+delay there, and their shift budget comes with the ``shift`` mode.
 
-The slice's budgets below are ours, chosen so that the spine registers next
-to the slice edge and the slice's own edge registers share the period with
-room on both sides.
+We first set the slice's budgets so that the spine registers next to the
+slice edge and the slice's own edge registers share the period with room on
+both sides (400 ps for inputs, 300 ps for ``wr_pull``, 500 ps for outputs).
+We then measured the top's side in its placement (runs T4 and T5) and raised
+the budgets of the ports that the top needed more time for ("Slice port
+budgets from the top's placement"). The budgets as built:
 
 .. list-table::
    :header-rows: 1
@@ -581,19 +680,41 @@ room on both sides.
    * - Slice ports
      - Outside
      - Left inside
-   * - inputs except ``wr_pull``
+   * - ``beat_*``, ``entry_*``, ``resp_*``, ``rbus_*``, ``free_grant``,
+       ``slice_id``, ``scan_*`` inputs
      - 400 ps
      - 570 ps to the first register
+   * - ``beat_valid``, ``resp_valid``
+     - 460 ps
+     - 510 ps to the first register
    * - ``wr_pull``
      - 300 ps
      - 670 ps to the write-request register's enables
-   * - outputs
-     - 400 ps
-     - 570 ps from the output register
+   * - ``core_rst_n``
+     - 550 ps
+     - 420 ps
+   * - ``wr_data``, ``wr_addr``, ``wr_id``, ``wr_len``, ``wr_byte_*``,
+       ``wr_start``, ``wr_last``, credits, ``scan_out``
+     - 500 ps
+     - 470 ps from the output register
+   * - ``rbus_ack``, ``rbus_error``, ``rbus_rdata``
+     - 550 ps
+     - 420 ps
+   * - ``free_*`` outputs
+     - 620 ps
+     - 350 ps
+   * - ``wr_valid``, ``wr_request``, ``wr_request_beats``, ``wr_more``,
+       ``wr_more_beats``
+     - 730 ps
+     - 240 ps
 
-Every slice output is driven from a register and every slice input goes to a
-register or, for ``wr_pull``, to the enable of the write-request register
-(interface specification, Slice ports).
+The two valids are decoded by the top's dispatch and response routing
+before they leave the spine, and the request pins feed the write arbiter's
+grant, so the slice keeps the registers behind all of them at its spine
+edge. Every slice output is driven from a register and every slice input
+goes to a register or, for ``wr_pull``, to the enable of the write-request
+register (interface specification, Slice ports). The slice meets these
+budgets at every corner at sign-off (runs S7 and S9).
 
 Verification
 ------------
@@ -653,6 +774,17 @@ host memory image. The slice is tested where it stands, by this testbench.
    * - ``cfg_reset``
      - ``cfg_rst_n`` alone during a register access and in mid-traffic
      - core traffic untouched, an access in the first cycle after the reset
+   * - ``registers``
+     - every register, unmapped and misaligned addresses, split points above
+       256
+     - reset values, read-back, refused writes, every counter counts and
+       clears
+   * - ``errors``
+     - error responses on part of the writes, disabled and absent queues,
+       responses with no write behind them, scatter entries for absent
+       queues
+     - status write error, dropped messages, entries and responses and their
+       counters
 
 The bench fails on either bound, so the runs on the netlists check the
 latency and throughput too.
@@ -698,19 +830,31 @@ global placement of the slice (the main partition) with an equivalence check
 of its last netlist, the early sign-off of both levels and the floorplan
 script.
 
-None of these runs or checks has been made yet.
+All eleven bench runs pass on seed 1 on the RTL of commit ca4a70a, with
+``workload`` at 940 W beats per 1,000 cycles and ``latency`` at 11 edges. The
+seven model-check counterexamples run as directed cases of ``ordering``,
+``core_reset`` and ``overrun``, and both models pass (model-checking notes).
+The slice has been through two whole sign-off runs (S7 and S9) and the top
+through one (T12). Neither level is signed off. The slice's static drop on
+its present grid and the top's ``levels`` check, which needs a passing
+slice run on the present GDS and RTL, remain open.
 
 Risks
 -----
 
-* Spine congestion at its north end, where broadcast, merge, fill and
-  responses meet, and at the spine corners of row 0, where the band's buses
-  meet the slices' narrow wires. We measure the demand at each spine cut in
-  global routing of the first top floorplan and widen the spine or move wires
-  to M7 before detailed routing.
-* The realigner's rotate. It starts as two stages, and we check the
-  slow-corner path at the slice's first placement.
-* Slice pin density on the spine-facing edge. We check pin access at the
-  slice's first global route.
+* Spine congestion at its north end and at the spine corners of row 0. The
+  40 um spine overflowed and was widened to 60 um (run T3). The cut above
+  row 1 is still short on M3 in the routed top (run T9), and the detailed
+  route absorbs it.
+* The realigner's rotate. Placement repair closes the slice at SS (runs S2
+  to S5). The deepest path runs from the classifier's queue number into the
+  scatter engine's next-entry registers, and registering the selected
+  descriptor state one stage earlier would take about 10 levels out of it.
+* Slice pin density on the spine-facing edge. With every port there, the
+  detailed router reaches all 1,395 pins with no violation (runs S7 and S9).
 * The ready path of the AXI output stage and the two spine-height paths of
-  the latency budget, checked at the top's first placement.
+  the latency budget. They meet setup after repair in the top's placements
+  (runs T2 to T6). Runs T10 and T11, with the ``wr_more`` arbiter, missed
+  setup at global route by 63 and 67 ps.
+* The slice's static drop, 1.84% on VDD against its 1% share in run S9. The
+  denser grid is not yet judged.
