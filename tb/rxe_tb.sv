@@ -709,7 +709,53 @@ module rxe_tb;
       $display("FIGURE small_latency_cycles %0d", board.latency_worst);
       if (board.latency_count != 30) fail($sformatf("%0d latencies measured, expected 30", board.latency_count));
       if (board.latency_worst > 13) fail($sformatf("small message latency %0d edges, above 13", board.latency_worst));
+      overfill_shares('{0, 9, 18, 27});
       finish_run();
+    endtask
+
+    // SHARE OVERFLOW
+    function void push_descriptor(int queue, int entries, int length);
+      for (int i = 0; i < entries; i++) begin
+        entry_t entry;
+        entry.length = length;
+        entry.address = allocate(length, 0, 0);
+        u_fetcher.push(queue, entry, i == entries - 1);
+      end
+    endfunction
+
+    // The share fills inside a descriptor, so its held entries go with the drop, and a short
+    // descriptor is later dropped whole. Every queue takes fresh descriptors afterwards.
+    task overfill_shares(int queues[$]);
+      note("cache shares overflow inside a descriptor on each local queue");
+      foreach (queues[i]) begin
+        push_descriptor(queues[i], 2, 64);
+        for (int d = 0; d < 7; d++) push_descriptor(queues[i], 4, 64);
+        push_descriptor(queues[i], 4, 64);
+        push_descriptor(queues[i], 2, 64);
+        push_descriptor(queues[i], 3, 64);
+      end
+      while (u_fetcher.backlog.size() > 0) @(posedge core_clk);
+      cycles(SETTLE);
+      foreach (queues[i]) begin
+        if (model.queues[queues[i]].fill_drops != 7 || model.queues[queues[i]].posted.size() != 9)
+          fail($sformatf("bench: queue %0d share overflow left %0d drops and %0d descriptors", queues[i],
+                         model.queues[queues[i]].fill_drops, model.queues[queues[i]].posted.size()));
+        u_register.port.check(queue_register(queues[i], FILL_DROPS));
+        u_register.port.write(queue_register(queues[i], FILL_DROPS), 32'h5);
+        u_register.port.check(queue_register(queues[i], FILL_DROPS));
+      end
+
+      for (int k = 0; k < 9; k++) foreach (queues[i]) send(queues[i], 100);
+      wait_idle();
+
+      note("fresh descriptors after the overflow, with a fifth entry that closes the first");
+      foreach (queues[i]) push_descriptor(queues[i], 6, 64);
+      foreach (queues[i]) begin
+        send(queues[i], 250);
+        send(queues[i], 120);
+      end
+      wait_idle();
+      foreach (queues[i]) u_register.port.check(queue_register(queues[i], FILL_DROPS));
     endtask
 
     // RUN: SCATTER
@@ -1514,7 +1560,7 @@ module rxe_tb;
     task run_overrun();
       int full_queue = 9;
       int drop_queue = 17;
-      int table_queue = 2;
+      int table_queues[$] = '{2, 11, 27};
       int refused;
       int start;
       int others[$];
@@ -1642,18 +1688,34 @@ module rxe_tb;
 
       // Replays murphi_table_full: with the write stream held, a queue gets more messages
       // than its slice has room for, and the ingress must stall rather than reuse room.
+      // A small first beat without its last beat closes at once and frees the input stage in
+      // the same cycle, so the next first beat meets the room and ring checks one cycle after
+      // an acceptance.
       note("more messages than the message room, write stream held");
-      u_host.aw_held = 1;
-      for (int i = 0; i < 48; i++) send(table_queue, $urandom_range(COMPLETION_PAYLOAD));
-      refused = 0;
-      start = 0;
-      while (refused < 40) begin
-        @(posedge core_clk);
-        refused = (pkt_valid && !pkt_ready) ? refused + 1 : 0;
-        if (++start > 2000) fail("pkt_ready never fell with the message room of a queue full");
+      configure_queue(11, 64, 6);
+      enable_queue(11, 1);
+      u_register.port.write(queue_register(27, RING_SIZE), 6);
+      foreach (table_queues[i]) begin
+        int overruns = model.queues[table_queues[i]].overruns;
+        u_host.aw_held = 1;
+        for (int k = 0; k < 48; k++) begin
+          if (i == 0) send(table_queues[i], $urandom_range(COMPLETION_PAYLOAD));
+          else push_beats(table_queues[i], $urandom_range(COMPLETION_PAYLOAD), 0, 1, 1, -1);
+        end
+        refused = 0;
+        start = 0;
+        while (refused < 40) begin
+          @(posedge core_clk);
+          refused = (pkt_valid && !pkt_ready) ? refused + 1 : 0;
+          if (++start > 2000) fail("pkt_ready never fell with the message room of a queue full");
+        end
+        note($sformatf("ingress stalled on queue %0d with %0d of 48 messages taken", table_queues[i],
+                       48 - u_transport.backlog_beats()));
+        u_host.aw_held = 0;
+        wait_idle();
+        if (model.queues[table_queues[i]].overruns != overruns)
+          fail($sformatf("bench: table queue %0d overran its ring", table_queues[i]));
       end
-      note($sformatf("ingress stalled with %0d of 48 messages taken", 48 - u_transport.backlog_beats()));
-      u_host.aw_held = 0;
       finish_run();
     endtask
 
