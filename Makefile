@@ -1,21 +1,26 @@
-BUILD := build
+BUILD ?= build
 PLATFORM_DIR := $(BUILD)/platform/asap7
 SLICE := $(BUILD)/rxe_slice
 TOP := $(BUILD)/rxe_top
 # Target density of global placement. The slice's is set just above its
 # starting utilization, which spreads the data path's multiplexers enough
-# for its horizontal layers.
+# for its horizontal layers. The top's own cells fill about a sixth of its
+# rows; at 0.65 the placer packed the write arbiter's spill from the spine
+# into the mouth of the channel below row 0 and its global route
+# overflowed there, and at 0.5 the cluster spreads.
 DENSITY_rxe_slice ?= 0.56
-DENSITY_rxe_top ?= 0.65
+DENSITY_rxe_top ?= 0.5
 PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 
-.PHONY: all platform synth-slice synth-top floorplan-slice place-slice detail-slice abstract \
-	floorplan-top place-top detail-top grt-top power-sources images early early-slice early-top \
-	check-floorplan check-floorplan-top check-placed check-macro check-cases equivalence-slice flow-ci \
+.PHONY: all platform synth-slice synth-top floorplan-slice place-slice detail-slice cts-slice grt-slice \
+	route-slice eco-slice final-slice abstract floorplan-top place-top detail-top cts-top grt-top route-top \
+	eco-top final-top abstract-top handoff power-sources images doc-images early early-slice early-top \
+	check-floorplan check-floorplan-top check-floorplan-final check-placed check-macro check-clocks \
+	check-threshold check-flat check-cases check-cases-final equivalence-slice flow-ci signoff \
 	signoff-ci ci model clean FORCE
 
 all: final-slice abstract final-top
@@ -32,11 +37,12 @@ RTL_TOP := $(RTL_COMMON) $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rt
 include tools/sims.mk
 
 # A stage runs again only when the content of its inputs changes: each
-# stage's .sum holds the hashes of its inputs and settings, and is rewritten
+# stage's .sum holds the hashes of its inputs (the prerequisites and the
+# files of the second argument) and settings (the first), and is rewritten
 # only when they differ from the last run.
 define record_inputs
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1; echo '$(1)'; } > $@.new
+	@{ sha256sum $(filter-out FORCE $(2),$^) $(2) | cut -d' ' -f1; echo '$(1)'; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
@@ -79,6 +85,20 @@ $(SLICE)/synth/netlist.v: $(SLICE)/synth/inputs.sum
 $(TOP)/synth/netlist.v: $(TOP)/synth/inputs.sum
 	$(call synthesize,rxe_top,blackbox rxe_slice)
 
+# SLICE FOR THE TOP
+# The top is built on the slice's views and GDS. With SLICE_FROZEN=1 the
+# top takes them as they stand and never rebuilds the slice, so the slice
+# can be judged while the top is laid out.
+SLICE_VIEW_FILES := $(SLICE)/views/rxe_slice.lef $(SLICE)/views/rxe_slice_SS.lib \
+	$(SLICE)/views/rxe_slice_FF.lib $(SLICE)/views/rxe_slice_TT.lib
+ifeq ($(SLICE_FROZEN),1)
+SLICE_VIEWS :=
+SLICE_GDS :=
+else
+SLICE_VIEWS := $(SLICE_VIEW_FILES)
+SLICE_GDS := $(SLICE)/final/rxe_slice.gds
+endif
+
 # LAYOUT STAGES
 # $(call stage,LEVEL) exports what every stage script reads.
 stage = LEVEL=$(1) PLATFORM=$(PLATFORM_DIR) BUILD=$(BUILD) SDC=constraints/$(1).func.sdc \
@@ -108,8 +128,8 @@ $(SLICE)/2_floorplan.sum: $(SLICE)/synth/netlist.v flow/floorplan_slice.tcl $(FL
 
 $(TOP)/2_floorplan.sum: $(TOP)/synth/netlist.v flow/floorplan_top.tcl $(FLOW_COMMON) \
 		constraints/rxe_top.func.sdc constraints/rxe_top.budgets.sdc \
-		$(SLICE)/views/rxe_slice.lef $(SLICE)/views/rxe_slice_SS.lib FORCE
-	$(call record_inputs)
+		$(SLICE_VIEWS) FORCE
+	$(call record_inputs,,$(SLICE_VIEW_FILES))
 
 %/2_floorplan.odb: %/2_floorplan.sum
 	$(call stage,$(notdir $*)) $(call pnr_stage,$(notdir $*),2_floorplan,flow/floorplan_$(subst rxe_,,$(notdir $*)).tcl)
@@ -137,8 +157,8 @@ $(TOP)/2_floorplan.sum: $(TOP)/synth/netlist.v flow/floorplan_top.tcl $(FLOW_COM
 $(SLICE)/6_cts.sum: $(SLICE)/5_detail.odb flow/cts.tcl $(FLOW_COMMON) FORCE
 	$(call record_inputs)
 
-$(TOP)/6_cts.sum: $(TOP)/5_detail.odb flow/cts.tcl $(FLOW_COMMON) $(SLICE)/views/rxe_slice_FF.lib FORCE
-	$(call record_inputs)
+$(TOP)/6_cts.sum: $(TOP)/5_detail.odb flow/cts.tcl $(FLOW_COMMON) $(SLICE_VIEWS) FORCE
+	$(call record_inputs,,$(SLICE_VIEW_FILES))
 
 %/6_cts.odb: %/6_cts.sum
 	$(call stage,$(notdir $*)) $(call pnr_stage,$(notdir $*),6_cts,flow/cts.tcl)
@@ -184,23 +204,64 @@ $(SLICE)/final/rxe_slice.gds: $(SLICE)/final/rxe_slice.odb flow/gds.py
 	$(KLAYOUT_PYTHON) flow/gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(SLICE)/final/rxe_slice.def \
 		--lef $(CELL_LEF) --gds $(CELL_GDS) --black-box '^fakeram' --top rxe_slice --out $@
 
-$(TOP)/final/rxe_top.gds: $(TOP)/final/rxe_top.odb $(SLICE)/final/rxe_slice.gds flow/gds.py
+$(TOP)/final/rxe_top.gds: $(TOP)/final/rxe_top.odb $(SLICE_GDS) flow/gds.py
 	$(KLAYOUT_PYTHON) flow/gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(TOP)/final/rxe_top.def \
 		--lef $(CELL_LEF) $(SLICE)/views/rxe_slice.lef --gds $(CELL_GDS) $(SLICE)/final/rxe_slice.gds \
 		--top rxe_top --out $@
 
 # SLICE VIEWS
 # One corner a session, each from the routed slice with extracted wires.
+# CI, which does not route, takes them from the placed slice instead
+# (SLICE_VIEW_STAGE=5_detail).
+SLICE_VIEW_STAGE ?= final/rxe_slice
+
 abstract: $(SLICE)/views/rxe_slice.lef $(SLICE)/views/rxe_slice_SS.lib $(SLICE)/views/rxe_slice_TT.lib \
 	$(SLICE)/views/rxe_slice_FF.lib
 
-$(SLICE)/views.sum: $(SLICE)/final/rxe_slice.odb flow/abstract.tcl $(FLOW_COMMON) FORCE
+$(SLICE)/views.sum: $(SLICE)/$(SLICE_VIEW_STAGE).odb flow/abstract.tcl $(FLOW_COMMON) FORCE
 	$(call record_inputs)
 
 $(SLICE)/views/rxe_slice_%.lib: $(SLICE)/views.sum
-	$(call stage,rxe_slice) CORNER=$* $(call pnr_stage,rxe_slice,10_abstract_$*,flow/abstract.tcl)
+	$(call stage,rxe_slice) CORNER=$* VIEW_STAGE=$(SLICE_VIEW_STAGE) \
+		$(call pnr_stage,rxe_slice,10_abstract_$*,flow/abstract.tcl)
 
 $(SLICE)/views/rxe_slice.lef: $(SLICE)/views/rxe_slice_SS.lib
+
+abstract-top: $(TOP)/views/rxe_top.lef $(TOP)/views/rxe_top_SS.lib $(TOP)/views/rxe_top_TT.lib \
+	$(TOP)/views/rxe_top_FF.lib
+
+$(TOP)/views.sum: $(TOP)/final/rxe_top.odb flow/abstract.tcl $(FLOW_COMMON) FORCE
+	$(call record_inputs)
+
+$(TOP)/views/rxe_top_%.lib: $(TOP)/views.sum
+	$(call stage,rxe_top) CORNER=$* $(call pnr_stage,rxe_top,10_abstract_$*,flow/abstract.tcl)
+
+$(TOP)/views/rxe_top.lef: $(TOP)/views/rxe_top_SS.lib
+
+# HAND-OFF
+# What chip integration takes from each level: GDS, abstract, Liberty at
+# each corner, the routed netlist, its parasitics and its constraints in
+# both modes as the layout resolves them.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FILES = $(addprefix $(BUILD)/$(1)/final/$(1),.gds .v .spef .func.sdc .shift.sdc) \
+	$(addprefix $(BUILD)/$(1)/views/$(1),.lef _SS.lib _TT.lib _FF.lib)
+
+handoff: $(call HANDOFF_FILES,rxe_slice) $(call HANDOFF_FILES,rxe_top)
+	@rm -rf $(HANDOFF)
+	@for level in rxe_slice rxe_top; do \
+		mkdir -p $(HANDOFF)/$$level && \
+		cp $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/final/$$level.v $(BUILD)/$$level/final/$$level.spef \
+			$(BUILD)/$$level/final/$$level.func.sdc $(BUILD)/$$level/final/$$level.shift.sdc \
+			$(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/ || exit 1; \
+	done
+	@ls -l $(HANDOFF)/*
+
+# The last layout stage writes these beside its database.
+$(addprefix $(SLICE)/final/rxe_slice,.v .spef .func.sdc .shift.sdc): $(SLICE)/final/rxe_slice.odb
+	@test -f $@
+
+$(addprefix $(TOP)/final/rxe_top,.v .spef .func.sdc .shift.sdc): $(TOP)/final/rxe_top.odb
+	@test -f $@
 
 # FEED POINTS
 # The drop analysis of each level is fed where the top's grid lands; the
@@ -215,15 +276,23 @@ images: $(SLICE)/5_detail.png $(TOP)/5_detail.png $(TOP)/2_floorplan.png $(SLICE
 $(TOP)/7_congestion.png: $(TOP)/7_grt.odb flow/congestion_map.py
 	$(PYTHON) flow/congestion_map.py $(TOP)/reports/7_congestion.rpt $(TOP)/7_grt.def $@ $(SLICE)/views/rxe_slice.lef
 
+# The routed layouts for the documents, 900 pixels wide.
+doc-images: doc/images/rxe_slice.png doc/images/rxe_top.png
+
+doc/images/%.png: $(BUILD)/%/final/%.odb flow/image.tcl
+	LEVEL=$* PLATFORM=$(PLATFORM_DIR) BUILD=$(BUILD) DEF=$(BUILD)/$*/final/$*.def IMAGE=$@ PIXELS=900 \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl > $(BUILD)/$*/doc_image.log 2>&1
+
 %.png: %.odb flow/image.tcl
 	LEVEL=$(notdir $(*D)) PLATFORM=$(PLATFORM_DIR) BUILD=$(BUILD) DEF=$*.def IMAGE=$@ \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl > $*.image.log 2>&1
 
 # CHECKS
 check-macro: $(PLATFORM_DIR)/.copied
-	$(PYTHON) scripts/check_withdrawn.py $(PLATFORM_DIR) \
+	$(KLAYOUT_PYTHON) scripts/check_withdrawn.py $(PLATFORM_DIR) \
 		$(wildcard $(SLICE)/synth/netlist.v $(SLICE)/*.def $(SLICE)/*.v $(SLICE)/views/*.lef \
-		$(TOP)/synth/netlist.v $(TOP)/*.def $(TOP)/*.v $(BUILD)/*/final/*.gds)
+		$(TOP)/synth/netlist.v $(TOP)/*.def $(TOP)/*.v $(TOP)/views/*.lef \
+		$(BUILD)/*/final/*.def $(BUILD)/*/final/*.v $(BUILD)/*/final/*.gds $(BUILD)/handoff)
 
 check-floorplan: $(SLICE)/4_place.odb
 	$(call stage,rxe_slice) STAGE=4_place $(call pnr_stage,rxe_slice,check_floorplan,scripts/check_floorplan.tcl)
@@ -233,6 +302,40 @@ check-floorplan-top: $(TOP)/4_place.odb
 	$(call stage,rxe_top) STAGE=4_place $(call pnr_stage,rxe_top,check_floorplan,scripts/check_floorplan.tcl)
 	@grep -h "check_floorplan:" $(TOP)/check_floorplan.log
 
+# The floorplan as routed, with starting utilization judged at the scan
+# stage, before placement adds its buffers.
+check-floorplan-final: $(SLICE)/final/rxe_slice.odb $(TOP)/final/rxe_top.odb $(SLICE)/3_scan.odb
+	$(call stage,rxe_slice) STAGE=3_scan $(call pnr_stage,rxe_slice,check_utilization,scripts/check_floorplan.tcl)
+	$(call stage,rxe_slice) STAGE=final/rxe_slice $(call pnr_stage,rxe_slice,check_floorplan_final,scripts/check_floorplan.tcl)
+	$(call stage,rxe_top) STAGE=final/rxe_top $(call pnr_stage,rxe_top,check_floorplan_final,scripts/check_floorplan.tcl)
+	@grep -h "check_floorplan:" $(SLICE)/check_utilization.log $(SLICE)/check_floorplan_final.log \
+		$(TOP)/check_floorplan_final.log
+
+# Clock skew and insertion delay of each level at both corners; the top's
+# run also compares its arrivals with the slice's own insertion delay.
+check-clocks: $(SLICE)/final/rxe_slice.odb $(TOP)/final/rxe_top.odb
+	for corner in SS FF; do \
+		$(call stage,rxe_slice) CORNER=$$corner $(call pnr_stage,rxe_slice,check_clocks_$$corner,scripts/check_clocks.tcl); \
+	done
+	for corner in SS FF; do \
+		$(call stage,rxe_top) CORNER=$$corner $(call pnr_stage,rxe_top,check_clocks_$$corner,scripts/check_clocks.tcl); \
+	done
+	@grep -h "check_clocks:" $(SLICE)/check_clocks_*.log $(TOP)/check_clocks_*.log
+
+check-threshold: $(SLICE)/final/rxe_slice.odb $(TOP)/final/rxe_top.odb
+	$(call stage,rxe_slice) $(call pnr_stage,rxe_slice,check_threshold,scripts/check_threshold.tcl)
+	$(call stage,rxe_top) $(call pnr_stage,rxe_top,check_threshold,scripts/check_threshold.tcl)
+	@grep -h "check_threshold:" $(SLICE)/check_threshold.log $(TOP)/check_threshold.log
+
+# The top and all eight slice copies timed as one design, in both modes at
+# the slow and the fast corner.
+check-flat: $(SLICE)/final/rxe_slice.odb $(TOP)/final/rxe_top.odb
+	for mode in func shift; do for corner in SS FF; do \
+		$(call stage,rxe_top) MODE=$$mode CORNER=$$corner \
+			$(call pnr_stage,rxe_top,flat_$${mode}_$$corner,scripts/flat_timing.tcl) || exit 1; \
+	done; done
+	@grep -h "flat_timing:" $(TOP)/flat_*_SS.log $(TOP)/flat_*_FF.log
+
 check-placed: $(SLICE)/4_place.odb
 	$(call stage,rxe_slice) STAGE=4_place MODE=func $(call pnr_stage,rxe_slice,check_placed_func,scripts/check_placed.tcl)
 	$(call stage,rxe_slice) STAGE=4_place MODE=shift $(call pnr_stage,rxe_slice,check_placed_shift,scripts/check_placed.tcl)
@@ -240,21 +343,49 @@ check-placed: $(SLICE)/4_place.odb
 
 # Each check must reach its own verdict of failure on its bad input in
 # tests/cases/; a crash does not count.
-check-cases: $(SLICE)/4_place.odb
-	@! $(PYTHON) scripts/check_withdrawn.py tests/cases/withdrawn_staging.v > $(SLICE)/case_withdrawn.log \
+check-cases: $(SLICE)/4_place.odb $(SLICE)/3_scan.odb
+	@! $(KLAYOUT_PYTHON) scripts/check_withdrawn.py tests/cases/withdrawn_staging.v > $(SLICE)/case_withdrawn.log \
 		|| { echo "check_withdrawn passed a netlist with the withdrawn macro"; exit 1; }
+	@$(KLAYOUT_PYTHON) tests/cases/withdrawn_staging_gds.py $(SLICE)/withdrawn_staging.gds
+	@! $(KLAYOUT_PYTHON) scripts/check_withdrawn.py $(SLICE)/withdrawn_staging.gds > $(SLICE)/case_withdrawn_gds.log \
+		|| { echo "check_withdrawn passed a GDS with the withdrawn macro"; exit 1; }
 	@! $(call stage,rxe_slice) STAGE=4_place EDIT=tests/cases/floorplan_broken.tcl \
 		$(call pnr_run,rxe_slice,case_floorplan,scripts/check_floorplan.tcl) \
 		|| { echo "check_floorplan passed a broken floorplan"; exit 1; }
+	@! $(call stage,rxe_slice) STAGE=3_scan EDIT=tests/cases/utilization_high.tcl \
+		$(call pnr_run,rxe_slice,case_utilization,scripts/check_floorplan.tcl) \
+		|| { echo "check_floorplan passed a starting utilization far over 52%"; exit 1; }
 	@! $(call stage,rxe_slice) STAGE=4_place MODE=func EDIT=tests/cases/placed_broken.tcl \
 		$(call pnr_run,rxe_slice,case_placed,scripts/check_placed.tcl) \
 		|| { echo "check_placed passed a broken placement"; exit 1; }
+	@! $(call stage,rxe_slice) STAGE=4_place EDIT=tests/cases/threshold_swapped.tcl \
+		$(call pnr_run,rxe_slice,case_threshold,scripts/check_threshold.tcl) \
+		|| { echo "check_threshold passed a slice half in SLVT"; exit 1; }
 	@grep -q "check_withdrawn: FAIL" $(SLICE)/case_withdrawn.log \
+		&& grep -q "check_withdrawn: FAIL" $(SLICE)/case_withdrawn_gds.log \
 		&& grep -q "check_floorplan: FAIL" $(SLICE)/case_floorplan.log \
+		&& grep -q "check_floorplan: FAIL" $(SLICE)/case_utilization.log \
 		&& grep -q "check_placed: FAIL" $(SLICE)/case_placed.log \
+		&& grep -q "check_threshold: FAIL" $(SLICE)/case_threshold.log \
 		|| { echo "a check stopped without its verdict on a bad input"; exit 1; }
-	@grep -h "FAIL" $(SLICE)/case_withdrawn.log $(SLICE)/case_floorplan.log $(SLICE)/case_placed.log
+	@grep -h "FAIL" $(SLICE)/case_withdrawn.log $(SLICE)/case_withdrawn_gds.log $(SLICE)/case_floorplan.log \
+		$(SLICE)/case_utilization.log $(SLICE)/case_placed.log $(SLICE)/case_threshold.log
 	@echo "check-cases: every check failed on its bad input"
+
+# The two checks that need a clock tree or routed parasitics, each on its
+# bad input; outside CI, which stops at placement.
+check-cases-final: $(SLICE)/final/rxe_slice.odb $(TOP)/final/rxe_top.odb
+	@! $(call stage,rxe_slice) CORNER=SS EDIT=tests/cases/clock_port_register_early.tcl \
+		$(call pnr_run,rxe_slice,case_clocks,scripts/check_clocks.tcl) \
+		|| { echo "check_clocks passed a port register off its tree"; exit 1; }
+	@! $(call stage,rxe_top) MODE=func CORNER=SS MODE_SDC=tests/cases/flat_fast_clock.sdc \
+		$(call pnr_run,rxe_top,case_flat,scripts/flat_timing.tcl) \
+		|| { echo "flat_timing passed a clock of 600 ps"; exit 1; }
+	@grep -q "check_clocks: FAIL" $(SLICE)/case_clocks.log \
+		&& grep -q "flat_timing: FAIL" $(TOP)/case_flat.log \
+		|| { echo "a check stopped without its verdict on a bad input"; exit 1; }
+	@grep -h "FAIL" $(SLICE)/case_clocks.log $(TOP)/case_flat.log
+	@echo "check-cases-final: every check failed on its bad input"
 
 # EQUIVALENCE
 equivalence-slice: $(SLICE)/4_place.odb $(SLICE)/sources.f
@@ -268,6 +399,24 @@ early-slice: $(SLICE)/4_place.odb
 
 early-top: $(TOP)/synth/netlist.v
 	signoff run signoff/rxe_top.toml --early $(TOP)/synth/netlist.v
+
+# SIGN-OFF
+# Both levels from the sources to GDS and their hand-off views, the
+# sign-off command on the slice and then on the top (whose levels check
+# reads the slice's run), and the project's own checks. Every part runs,
+# and the first failure is reported at the end.
+OWN_CHECKS := check-macro check-floorplan-final check-clocks check-threshold check-flat check-cases \
+	check-cases-final scan-shift four-state
+FINAL_SIMS := SCAN_SLICE_NETLIST=$(SLICE)/final/rxe_slice.v SCAN_TOP_NETLIST=$(TOP)/final/rxe_top.v
+
+signoff: platform
+	$(MAKE) final-slice abstract
+	$(MAKE) final-top abstract-top handoff
+	status=0; \
+	signoff run signoff/rxe_slice.toml -j $(THREADS) || status=1; \
+	signoff run signoff/rxe_top.toml -j $(THREADS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) $(FINAL_SIMS) || status=1; \
+	exit $$status
 
 # CI
 # The slice runs through global placement and is held to its constraints,
@@ -283,7 +432,7 @@ signoff-ci:
 	signoff run signoff/rxe_top.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff_ci/rxe_top
 
 ci: platform
-	$(MAKE) -k signoff-ci flow-ci early
+	$(MAKE) -k signoff-ci flow-ci early SLICE_VIEW_STAGE=5_detail
 
 # MODEL
 ifneq ($(wildcard model/murphi/model.mk),)

@@ -1,5 +1,11 @@
 # LOADS AND DRIVERS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views are written without drivers, because a driver
+# on a clock port would add its delay to every arc of the view.
+if {[info exists ::views_without_drivers]} {
+    set_input_transition 20 [all_inputs -no_clocks]
+} else {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl

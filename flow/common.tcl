@@ -5,20 +5,27 @@ set block_views $::env(BUILD)/rxe_slice/views
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set vts {R L SL}
 
-# The slow corner is the one that the flow repairs; the fast and typical ones
-# are read only when a view of them is written.
-proc read_libraries {corner} {
+# The slow corner is the one that placement repairs. From the clock tree on,
+# the stages load the fast corner beside it, so that hold is repaired there
+# too. A timing view is written with its own corner alone.
+proc read_libraries {corners} {
     global platform level block_views vts
     set nldm $platform/lib/NLDM
-    foreach vt $vts {
-        foreach group {SEQ INVBUF SIMPLE AO OA} {
-            read_liberty [lindex [glob $nldm/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*] 0]
-        }
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
     }
-    read_liberty $nldm/fakeram_256x64.lib
-    read_liberty $nldm/fakeram7_128x64.lib
-    if {$level eq "rxe_top"} {
-        read_liberty $block_views/rxe_slice_$corner.lib
+    foreach corner $corners {
+        set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        foreach vt $vts {
+            foreach group {SEQ INVBUF SIMPLE AO OA} {
+                read_liberty {*}$scope [lindex [glob $nldm/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*] 0]
+            }
+        }
+        read_liberty {*}$scope $nldm/fakeram_256x64.lib
+        read_liberty {*}$scope $nldm/fakeram7_128x64.lib
+        if {$level eq "rxe_top"} {
+            read_liberty {*}$scope $block_views/rxe_slice_$corner.lib
+        }
     }
 }
 
@@ -35,10 +42,10 @@ proc read_physical {} {
     }
 }
 
-proc load_stage {stage {corner SS}} {
+proc load_stage {stage {corners SS}} {
     global out
     read_physical
-    read_libraries $corner
+    read_libraries $corners
     read_db $out/$stage.odb
 }
 
@@ -174,6 +181,30 @@ proc macros_of {master_name} {
 # scan twin or a cell that the platform keeps out for routability.
 proc bar_cells {} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+}
+
+# TEST NETS
+# scan_en and test_mode are held by case analysis in either mode, which
+# hides the slews of their trees from the timer; sign-off still judges
+# them. Repairs of design rules therefore run with the case analysis
+# lifted, and the constraints are read again afterwards.
+proc repair_test_nets {args} {
+    foreach name {scan_en test_mode} {
+        set port [get_ports -quiet $name]
+        if {[llength $port]} {
+            unset_case_analysis $port
+        }
+    }
+    repair_design -case_ports {*}$args
+    read_sdc $::env(SDC)
+}
+
+# PADDING
+# One site on each side of every cell, in global and detailed placement,
+# keeps room for pin access where the wide multiplexers of the data path
+# crowd the horizontal layers.
+proc pad_cells {} {
+    set_placement_padding -global -left 1 -right 1
 }
 
 # SCAN PLAN

@@ -4,6 +4,7 @@ load_stage 4_place
 read_sdc $::env(SDC)
 set_wires
 bar_cells
+pad_cells
 set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
 
 # DETAILED PLACEMENT

@@ -35,6 +35,8 @@ source $platform/openRoad/make_tracks.tcl
 # Slice s sits in row s/2 from the north and column s%2. The west column is
 # placed as drawn, with its spine edge east; the east column is mirrored
 # (MY), which turns that edge west and keeps the pins' vertical order.
+# place_macro moves each slice by less than a track, so that its pins lie
+# on the top's tracks in either orientation.
 set spine_west [expr {$margin + $slice_width}]
 set spine_east [expr {$spine_west + $spine}]
 set slices [macros_of rxe_slice]
@@ -48,9 +50,9 @@ foreach slice $slices {
     set row [expr {$number / 2}]
     set y [expr {$margin + (3 - $row) * ($slice_height + $channel)}]
     if {$number % 2 == 0} {
-        place_macro -macro_name [$slice getName] -location [list $margin $y] -orientation R0 -exact
+        place_macro -macro_name [$slice getName] -location [list $margin $y] -orientation R0
     } else {
-        place_macro -macro_name [$slice getName] -location [list $spine_east $y] -orientation MY -exact
+        place_macro -macro_name [$slice getName] -location [list $spine_east $y] -orientation MY
     }
     $slice setPlacementStatus FIRM
 }
@@ -63,10 +65,11 @@ tapcell -distance 25 -tapcell_master $tap -endcap_master $tap -halo_width_x $hal
 
 # POWER GRID
 # The top's own rows get M1 and M2 rails with M5 and M6 straps as in the
-# slice. M7 straps every 10 um cross the slices' M6 pins; over the top's own
-# region they come every 20 um and carry the grid up to the M8/M9 mesh,
-# whose M9 straps are the supply pins. Cut pitches on V6 and V8 keep the
-# via arrays within the spacing rules.
+# slice. M7 straps every 20 um over the top's own region carry the grid up
+# to the M8/M9 mesh, whose M9 straps are the supply pins. Over the slices
+# each rail has an M7 strap every 10 um, which is where the top meets the
+# slices' M6 pins. Cut pitches on V6, V7 and V8 keep the via arrays within
+# the spacing rules.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -82,12 +85,23 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 25.0 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# The straps over a slice are symmetric about its vertical centre line,
+# with VDD and VSS 5 um apart (the offset places a strap's centre line), so
+# that a mirrored slice in the east column meets them at the same points of
+# its own as a slice in the west column, and one set of contacts serves the
+# drop analysis of every copy.
+set strap_width 0.544
+set strap_pitch 10.0
+set strap_count [expr {int(floor($slice_width / $strap_pitch)) - 1}]
+set strap_offset [expr {($slice_width - $strap_count * $strap_pitch) / 2}]
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells rxe_slice -grid_over_boundary
-add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.32 -pitch 10.0 -offset 2.0
-add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+add_pdn_stripe -grid slices -layer M7 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
+    -pitch $strap_pitch -offset $strap_offset
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid slices -layers {M7 M8} -cut_pitch 0.078
 pdngen
 

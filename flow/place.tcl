@@ -8,7 +8,11 @@ bar_cells
 set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+# Cells swell until the routes reach 90% of the capacity that global
+# routing leaves after its reserve.
+pad_cells
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
+    -pad_left 1 -pad_right 1 -routability_target_rc_metric 0.9
 
 # SCAN CHAINS
 stitch_chains $scan_plan
@@ -19,11 +23,10 @@ stitch_chains $scan_plan
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 
 # DESIGN RULES
-# The fanout limit gives scan_en, held by case analysis in functional mode,
-# its buffer tree.
+# The fanout limit gives scan_en its buffer tree.
 set_max_fanout 24 [current_design]
 estimate_parasitics -placement
-repair_design -case_ports
+repair_test_nets
 
 # TIMING REPAIR
 # The paths as synthesis built them are kept, since they show where the RTL

@@ -2,9 +2,9 @@ source [file join [file dirname [info script]] common.tcl]
 
 # Writes the feed points of the static drop analysis at both levels from the
 # top's power grid. The top is fed at the chip's bumps, one point a rail
-# every 50 um on its M9 straps. The slice is fed only where the top's M7
-# straps cross its M6 supply pins, so the drop along its M6 straps between
-# those contacts counts in the slice's share.
+# every 50 um each way on its M9 straps. The slice is fed only where the
+# top's M7 straps cross its M6 supply pins, so the drop along its M6 straps
+# between those contacts counts in the slice's share.
 load_stage 2_floorplan
 set block [ord::get_db_block]
 set unit [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -40,48 +40,84 @@ proc write_sources {path header sources} {
 }
 
 # TOP
+# Each rail's bumps stand 50 um apart both ways. A rail has an M9 strap
+# every 25 um, so every second strap of each rail carries bumps, and those
+# of VSS sit midway between those of VDD.
 set top_sources {}
+set first 0
 foreach net {VDD VSS} {
+    set straps [lsort -integer -index 0 [boxes_on $net M9]]
     set points {}
-    foreach box [boxes_on $net M9] {
-        lassign $box x0 y0 x1 y1
+    for {set index $first} {$index < [llength $straps]} {incr index 2} {
+        lassign [lindex $straps $index] x0 y0 x1 y1
         set x [expr {($x0 + $x1) / 2}]
         for {set y [expr {$y0 + round($bump_pitch / 2 * $unit)}]} {$y < $y1} {set y [expr {$y + round($bump_pitch * $unit)}]} {
             lappend points [point M9 $x $y]
         }
     }
     dict set top_sources $net $points
+    set first 1
 }
-write_sources signoff/rxe_top.power.toml "Bumps: one feed point a rail every 50 um on M9." $top_sources
+write_sources signoff/rxe_top.power.toml "Bumps: one feed point a rail every 50 um each way on M9." $top_sources
 
 # SLICE
-# Contacts of the slice in the west column, in its own coordinates.
-set slice [lindex [macros_of rxe_slice] 0]
-set origin [$slice getBBox]
-set slice_sources {}
-foreach net {VDD VSS} {
+# Contacts of every slice in its own coordinates: a west slice (R0) as it
+# stands, an east slice (MY) mirrored back. Only the contacts that every
+# copy has are written, so the slice's analysis holds for both columns.
+proc slice_contacts {slice net} {
+    set master [$slice getMaster]
+    set box [$slice getBBox]
+    set mirrored [expr {[$slice getOrient] eq "MY"}]
+    set width [$master getWidth]
     set pins {}
-    foreach mterm [[$slice getMaster] getMTerms] {
+    foreach mterm [$master getMTerms] {
         if {[$mterm getName] ne $net} {
             continue
         }
         foreach mpin [$mterm getMPins] {
             foreach geometry [$mpin getGeometry] {
-                lappend pins [list [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]
+                if {[$geometry getTechLayer] ne "NULL" && [[$geometry getTechLayer] getName] eq "M6"} {
+                    lappend pins [list [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]
+                }
             }
         }
     }
-    set points {}
+    set found {}
     foreach strap [boxes_on $net M7] {
         lassign $strap sx0 sy0 sx1 sy1
-        set x [expr {($sx0 + $sx1) / 2 - [$origin xMin]}]
+        if {$sx1 <= [$box xMin] || $sx0 >= [$box xMax]} {
+            continue
+        }
+        set x [expr {($sx0 + $sx1) / 2.0 - [$box xMin]}]
+        if {$mirrored} {
+            set x [expr {$width - $x}]
+        }
         foreach pin $pins {
             lassign $pin px0 py0 px1 py1
-            if {$x > $px0 && $x < $px1 && $sy0 <= [$origin yMin] + $py0 && $sy1 >= [$origin yMin] + $py1} {
-                lappend points [point M6 $x [expr {($py0 + $py1) / 2}]]
+            if {$x > $px0 && $x < $px1 && $sy0 <= [$box yMin] + $py0 && $sy1 >= [$box yMin] + $py1} {
+                lappend found [point M6 $x [expr {($py0 + $py1) / 2}]]
             }
         }
     }
-    dict set slice_sources $net $points
+    return [lsort -unique $found]
 }
-write_sources signoff/rxe_slice.power.toml "Contacts of the top's M7 straps on the slice's M6 supply pins." $slice_sources
+
+set slice_sources {}
+foreach net {VDD VSS} {
+    set common ""
+    foreach slice [macros_of rxe_slice] {
+        set contacts [slice_contacts $slice $net]
+        puts "power_sources: [$slice getName] [$slice getOrient] $net [llength $contacts] contacts"
+        if {$common eq ""} {
+            set common $contacts
+        } else {
+            set common [lmap point $common {expr {$point in $contacts ? $point : [continue]}}]
+        }
+    }
+    if {[llength $common] == 0} {
+        error "power_sources: no $net contact is common to all slices"
+    }
+    puts "power_sources: $net [llength $common] contacts common to all slices"
+    dict set slice_sources $net $common
+}
+write_sources signoff/rxe_slice.power.toml "Contacts of the top's M7 straps on the slice's M6 supply pins, common to both columns." $slice_sources

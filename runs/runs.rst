@@ -1,13 +1,16 @@
 Runs
 ====
 
-Every run is at SS with 5% derates, the locked uncertainty and ideal clocks,
-on estimated wires; none has reached the clock tree, so hold is shown before
-hold repair and no run has a DRC count yet. WNS and TNS are after timing
-repair at placement, with the figure before repair in parentheses where the
-run had both. Area is the placed design area with the memories (the slice)
-or with the slices (the top). All runs are from commit efdc986 with the
-flow's files as they stood in the working tree at the time.
+Runs S1 to S5 and T1 to T6 stopped at placement or global route, at SS
+with 5% derates, the locked uncertainty and ideal clocks, on estimated
+wires; their hold is before hold repair and they have no DRC count. From
+S6 and T7 on, runs go through the clock tree and routing. For those, WNS,
+TNS and hold are the sign-off command's figures where a sign-off run was
+made, else the flow's own at global route after repair (marked "grt"),
+with the figure before repair in parentheses. Overflow is the global
+router's, in tracks over the adjusted capacity after repair; DRC is the
+detailed router's count. Area is the placed design area with the memories
+(the slice) or with the slices (the top).
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +135,116 @@ flow's files as they stood in the working tree at the time.
      - not routed
      - 204,130
      - Top placement and the spine's routing demand
+   * - S6
+     - slice at four queues, 250.56 x 85.05
+     - GDS
+     - grt 0.0 (-5.1)
+     - grt 0
+     - grt +10.0
+     - 1,750
+     - 0
+     - 12,223
+     - Slice from placement to GDS
+   * - S7
+     - slice, all ports on the spine edge
+     - sign-off
+     - +35.5 (SS), +143.1 (FF)
+     - 0
+     - +25.3 (SS), +9.1 (FF)
+     - 169
+     - 0
+     - 12,224
+     - Slice from placement to GDS, Slice sign-off
+   * - T7
+     - top on S6
+     - global route
+     - grt -9.4 (-62.9)
+     - grt -16
+     - grt +10.1
+     - 5,139 (1,937 without the edge buffers)
+     - not routed
+     - 181,189
+     - Top from placement to GDS
+   * - T8
+     - top on S7, views without wires
+     - GDS
+     - grt 0.0 (-60.0)
+     - grt 0
+     - grt +11.0
+     - 372
+     - 0
+     - 179,715
+     - Top from placement to GDS
+   * - S8
+     - slice on mended RTL
+     - sign-off, stopped
+     - not judged
+     - not judged
+     - not judged
+     - 142
+     - 0
+     - 12,152
+     - Slice sign-off runs
+   * - S9
+     - slice, ``wr_more`` pins
+     - sign-off
+     - +29.7 (SS), +157.4 (FF)
+     - 0
+     - +31.2 (SS), +9.5 (FF)
+     - 77
+     - 0
+     - 12,205
+     - Slice sign-off runs
+   * - S10
+     - slice, denser grid, test nets repaired
+     - sign-off (electrical, slack, power, drop)
+     - +30.3 (SS), +136.8 (FF)
+     - 0
+     - +24.1 (SS), +8.0 (FF)
+     - 346
+     - 0
+     - 12,228
+     - Slice sign-off runs
+   * - T9
+     - top on S8, views with wires
+     - GDS
+     - grt 0.0 (-83.5)
+     - grt 0
+     - grt +10.8
+     - 174
+     - 0
+     - 179,348
+     - Top from placement to GDS
+   * - T10
+     - top on S9, ``wr_more`` arbiter
+     - GDS
+     - grt -62.6 (-66.2)
+     - grt -931
+     - grt +10.2
+     - 2,981
+     - 0
+     - 181,189
+     - Top from placement to GDS
+   * - T11
+     - top as T10, density 0.5
+     - GDS
+     - grt -66.8 (-70.2)
+     - grt -1,029
+     - grt +10.4
+     - 284
+     - 0
+     - 179,465
+     - Top from placement to GDS
+   * - T12
+     - top on S10
+     - sign-off
+     - see the record
+     - see the record
+     - see the record
+     - 208
+     - 0
+     - 181,241
+     - Top sign-off run
 
 The first synthesis of the slice, which set the slice's outline, is in
 "Slice outline from the first synthesis", and the early sign-off runs of the

@@ -109,3 +109,38 @@ pins it uses more than the slice was promised. Either these budgets rise
 to 730 ps, with their registers kept at the slice's edge) or the top is held
 to its side. Flat timing across the two levels is not run yet, and no script
 compares the two sides automatically.
+
+Budgets raised
+--------------
+
+The top's placement needs more than it was given on four pins, and the top
+cannot shorten those paths without moving its arbiters into the slices. We
+therefore raised their budgets to what the top used, and the slice keeps
+the registers behind them at its spine edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget before (ps)
+     - Budget now (ps)
+     - Left to the slice (ps)
+   * - ``beat_valid``, ``resp_valid`` (inputs)
+     - 400
+     - 460
+     - 510
+   * - ``wr_valid``, ``wr_request``, ``wr_request_beats`` (outputs)
+     - 620
+     - 730
+     - 240
+
+The slice constraints and the sign-off configuration carry the new
+figures. At sign-off (run S7) the slice meets them at every corner. At the
+slow corner ``beat_valid`` reaches the enable of the input buffer's clock
+gate with 75 ps to spare, and ``wr_request_beats[2]`` leaves its register
+with 80 ps to spare:
+
+.. code-block:: text
+
+   slack  max  setup         0.074913  u_beat_buffer.u_input_gate.u_icg/ENA  beat_valid
+   slack  max  output setup  0.079875  wr_request_beats[2]  u_writer.wr_request_beats[2]$_SDFFE_PP0P_/QN

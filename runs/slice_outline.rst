@@ -97,3 +97,42 @@ A later RTL of the slice (46,609 cells, 14,970 flops) starts at 50.4% in
 the current outline (8,673 um2 of cells with scan flops). The outline follows the RTL as it is. If the slice is brought nearer the
 estimate (the input buffer in a memory, or fewer queues), the outline is to
 be derived again from that synthesis in the same way.
+
+At four queues a slice
+----------------------
+
+With ``QUEUES_PER_SLICE`` at 4 the slice synthesizes to 38,842 cells with
+13,049 registers and 9,859 um2, memories included, and synthesis
+estimates the 1,000 ps clock met with 1 ps to spare. The logic takes 6,328 um2 (9,859 less the memories' 3,531). Each scan flop is
+0.073 um2 larger than the flop it replaces, which brings the logic to
+7,279 um2, and the taps add about 85 um2. At 52% the core must hold
+(7,279 + 85 + 3,531) / 0.52 = 20,950 um2. With the relation of the 60 um
+spine, ``W = 2.8 H + 12.4``, and a margin of 0.54 um on every side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Slice (um)
+     - Core (um2)
+     - Starting utilization
+     - Top die (um)
+   * - Eight queues (previous)
+     - 268.70 x 91.53
+     - 24,207
+     - 41% at four queues
+     - 598.4 x 427.4
+   * - Four queues
+     - 250.56 x 85.05
+     - 20,949
+     - 52.0% (52.4% with taps)
+     - 562.1 x 401.5
+
+The height is 315 rows and the width 4,640 sites. The die stays at 1.40:1
+with channels of 9.99 um. The starting utilization is measured on the
+database after the scan swap, before placement adds its buffers:
+
+.. code-block:: text
+
+   utilization 52.0% (cells 7368 um2, macros 3531 um2, core 20949 um2)
+   check_floorplan: PASS, rxe_slice 3_scan

@@ -24,10 +24,12 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # TARGETS
-# Starting utilization of the slice, with its tolerance for port buffers
-# and design-rule repair, in percent; the memories' and slices' halo in um.
+# Starting utilization of the slice in percent, judged before placement
+# adds its buffers (at the scan stage), with the tolerance of the outline's
+# grid; the memories' and slices' halo in um.
 set utilization_target 52.0
-set utilization_tolerance 5.0
+set utilization_tolerance 1.0
+set starting [expr {$::env(STAGE) in {2_floorplan 3_scan}}]
 set halo 1.0
 set halo_tolerance 0.3
 
@@ -41,15 +43,15 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
-    } elseif {[$master getType] ne "CORE_WELLTAP"} {
+    } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER} && ![string match FILLER* [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
     }
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 note [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" $utilization $cell_area $macro_area $core_area]
-if {$level eq "rxe_slice" && abs($utilization - $utilization_target) > $utilization_tolerance} {
-    fail [format "slice utilization %.1f%% is not within %.0f of %.0f%%" $utilization $utilization_tolerance $utilization_target]
+if {$level eq "rxe_slice" && $starting && abs($utilization - $utilization_target) > $utilization_tolerance} {
+    fail [format "slice starting utilization %.1f%% is not within %.0f of %.0f%%" $utilization $utilization_tolerance $utilization_target]
 }
 
 # KEEP-OUTS
@@ -154,15 +156,24 @@ proc span_of {pattern} {
     return [list $low $high]
 }
 
+# Every slice port faces the spine (east), the narrow ports north of the
+# wide ones, so that none of them turns into a channel.
 if {$level eq "rxe_slice"} {
-    foreach pattern {beat_data* beat_valid beat_first beat_last beat_abort beat_queue* beat_length* wr_*} {
+    foreach pattern {core_clk core_rst_n slice_id* scan_* beat_* entry_* free_* resp_* rbus_* wr_*} {
         hold_pins $pattern east {M4 M6} 0
     }
-    set corner_reach [expr {[$die xMax] - round(40.0 * $unit)}]
-    foreach pattern {core_clk core_rst_n slice_id* scan_* beat_credit entry_* free_* resp_* rbus_*} {
-        hold_pins $pattern north {M3 M5} 0
-        if {[lindex [span_of $pattern] 0] < $corner_reach} {
-            fail "ports $pattern reach more than 40 um from the spine corner"
+    set narrow_south 1e12
+    foreach pattern {core_clk core_rst_n slice_id* scan_* entry_* free_* resp_* rbus_*} {
+        foreach bterm [$block getBTerms] {
+            if {[string match $pattern [$bterm getName]]} {
+                set narrow_south [expr {min($narrow_south, [lindex [pin_box [$bterm getName]] 1])}]
+            }
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        if {[regexp {^(beat_data|wr_data)} [$bterm getName]] && [lindex [pin_box [$bterm getName]] 3] > $narrow_south} {
+            fail "data port [$bterm getName] lies north of a narrow port"
+            break
         }
     }
 } else {
@@ -245,8 +256,11 @@ if {$level eq "rxe_top"} {
 # SCAN CHAINS
 # Every flop is a scan flop and lies on exactly one chain, which runs from
 # its scan_in port to its scan_out port on one clock, and never ends on a
-# flop that feeds only another flop.
+# flop that feeds only another flop. Chains are stitched at placement.
 source [file join [file dirname [info script]] .. flow scan_stitch.tcl]
+if {$starting} {
+    set scan_plan {}
+}
 set flops {}
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
@@ -325,7 +339,7 @@ foreach entry $scan_plan {
     }
 }
 set loose [expr {[dict size $flops] - [dict size $on_chain]}]
-if {$loose} {
+if {$loose && !$starting} {
     fail "$loose scan flops are on no chain"
 }
 

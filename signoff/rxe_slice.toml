@@ -40,6 +40,12 @@ sdc = ["constraints/rxe_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/rxe_slice.shift.sdc"]
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["entry_data[96]", "entry_data[97]", "entry_data[98]", "entry_data[99]", "entry_data[100]", "entry_data[101]", "entry_data[102]", "entry_data[103]", "entry_data[104]", "entry_data[105]", "entry_data[106]", "entry_data[107]", "entry_data[108]", "entry_data[109]", "entry_data[110]", "entry_data[111]", "entry_data[112]", "entry_data[113]", "entry_data[114]", "entry_data[115]", "entry_data[116]", "entry_data[117]", "entry_data[118]", "entry_data[119]", "entry_data[120]", "entry_data[121]", "entry_data[122]", "entry_data[123]", "entry_data[124]", "entry_data[125]", "entry_data[126]", "entry_data[127]"]
+reason = "bits 127 to 96 of a scatter entry are reserved by the interface specification (Scatter fill) and the cache stores bits 95 to 0 only"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
@@ -80,15 +86,33 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 6
 
 [[timing.port]]
+name = "beat_valid"
+modes = ["func"]
+input_ns = [0.0, 0.46]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "resp_valid"
+modes = ["func"]
+input_ns = [0.0, 0.46]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
 name = "wr_valid"
 modes = ["func"]
-output_ns = [0.0, 0.62]
+output_ns = [0.0, 0.73]
 load_ff = 6
 
 [[timing.port]]
 name = "wr_request*"
 modes = ["func"]
-output_ns = [0.0, 0.62]
+output_ns = [0.0, 0.73]
+load_ff = 6
+
+[[timing.port]]
+name = "wr_more*"
+modes = ["func"]
+output_ns = [0.0, 0.73]
 load_ff = 6
 
 [[timing.port]]

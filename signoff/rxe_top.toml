@@ -45,6 +45,13 @@ sdc = ["constraints/rxe_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/rxe_top.shift.sdc"]
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_awsize", "axi_awburst", "axi_awcache", "axi_awprot",
+         "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
+reason = "the interface specification (AXI4 write) fixes size, burst type, cache and protection, and a burst has at most eight beats, so the upper five bits of axi_awlen stay 0"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -73,13 +80,8 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 # CROSSINGS
-# Shift mode comes first because its entries leave out the main mode.
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "test_mode takes the reset synchronizers out of the reset path and the tester holds both resets released while it shifts"
-
+# Shift mode only shifts the scan chains and is not searched, so the resets
+# need no entry of their own there.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]

@@ -1,17 +1,3 @@
-source [file join [file dirname [info script]] common.tcl]
-
-load_stage 5_detail
-read_sdc $::env(SDC)
-set_wires
-set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
-set_global_routing_layer_adjustment M2-$top_signal_layer 0.25
-
-# GLOBAL ROUTE
-set reports $out/reports
-file mkdir $reports
-global_route -allow_congestion -congestion_report_file $reports/6_congestion.rpt -verbose
-save_stage 6_grt
-
 # SPINE CUTS
 # Every route across the spine crosses each horizontal cut on a vertical
 # layer. A cut is taken in each channel and at the foot of the north band;
@@ -80,7 +66,7 @@ foreach net [$block getNets] {
     }
 }
 
-set channel [open $reports/6_spine_cuts.txt w]
+set channel [open $reports/7_spine_cuts.txt w]
 puts $channel [format "%-12s %-6s %8s %8s %8s %8s" cut layer tracks usable demand overflow]
 foreach cut $cuts {
     lassign $cut name y
@@ -101,4 +87,4 @@ foreach cut $cuts {
     puts $channel [format "%-12s %-6s %8s %8d %8d %8d   %d nets" $name all "" $total_usable $total_demand $total_overflow $nets]
 }
 close $channel
-puts [read [open $reports/6_spine_cuts.txt]]
+puts [read [open $reports/7_spine_cuts.txt]]

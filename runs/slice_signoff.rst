@@ -1,0 +1,183 @@
+Slice sign-off runs
+===================
+
+Whole runs of the sign-off command judged the routed slice while its RTL
+was still being mended. Each is named after the layout it judged. S8 was
+stopped after its layout checks had passed, when the RTL gained the
+``wr_more`` request pins.
+
+S7: first whole run
+-------------------
+
+The first routed slice with every port on the spine edge. The layout
+checks passed once the GDS was streamed with the LEFs read (see "Slice
+from placement to GDS"); most items that failed did so only because the
+open-items list still held rows of the placement-only flow:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 78 s
+   FAIL  placement    4 of 5 items passed, 78 s
+           fail pending/*: nothing fails under the pending row rxe_*:placement: remove the row
+   OPEN  structure    5 of 6 items passed, 90 s
+           fail unread_input: 32 unread inputs not listed under [[allow]] what = "unread_input":
+           entry_data[100], entry_data[101] ...
+   OPEN  electrical   11 of 13 items passed, 519 s
+           fail slew/func/SS: 45 pins over; worst u_staging.u_low_gate.u_icg/SE 0.3436 ns (at most 0.32)
+   FAIL  bench        10 of 14 items passed, 1150 s
+           fail run/test=workload: ... throughput 845 W beats per 1000 cycles, below 900
+   OPEN  power        0 of 1 items passed, 1248 s
+           error run: the workload test=workload fails on the final netlist
+
+- The 32 unread inputs are the reserved bits 127 to 96 of a scatter entry,
+  which the cache does not store. They are listed under ``[[allow]]`` with
+  that reason.
+- The slews over the limit are on the ``scan_en`` tree. The flow's timer
+  holds ``scan_en`` by case analysis and so reads no slew on it (45 ps on
+  one of these nets, against 384 ps with the case analysis lifted), while
+  sign-off judges it. Placement and the ECO now repair design rules with
+  the case analysis on ``scan_en`` and ``test_mode`` lifted.
+- The bench, and with it coverage, mutants, gate simulation, power and
+  drop, failed in the RTL of that day. We stopped the run during the clock
+  audit, which takes about 20 minutes a mode and corner at this size.
+
+S9: on the mended RTL
+---------------------
+
+The RTL had meanwhile gained the ``wr_more`` request pins, which the
+floorplan script refused until they had a place (``floorplan: port
+wr_more has no pin``); they stand beside ``wr_request`` on the spine edge
+with its 730 ps budget. In S9 the bench, coverage, gate simulation, power,
+timing, routing, DRC and LVS passed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 794 s
+   PASS  routing      6 of 6 items passed, 1582 s
+   PASS  drc          3 of 3 items passed, 1980 s
+           note: 23538 markers lie in 11 rules that stock blocks break too, and are not judged
+   FAIL  power        3 of 4 items passed, 1831 s
+           pass total: 43.38 mW on the run test=workload, mode func, corner TT
+   FAIL  rtl          4 of 6 items passed, 1645 s
+           fail registers: 5391 of 13153 registers' next states differ from the RTL
+
+.. code-block:: text
+
+   VDD  Worstcase IR drop: 1.29e-02 V   Percentage drop  : 1.84 %
+   VSS  Worstcase IR drop: 1.02e-02 V   Percentage drop  : 1.46 %
+
+- The RTL changed again while S9 ran, so the layout was older than the
+  RTL that the rtl check read. The next build takes the new RTL.
+- The slews on ``scan_en`` were still over the limit (48 pins, worst
+  0.379 ns), since that build still repaired with the case analysis on.
+- The drop is worst at the cache macros' supply pins, fed only from the
+  top's M7 contacts, two of which lie over each cache macro. The slice
+  grid now has M6 straps every 5.4 um (twice the contacts) and M5 straps
+  of 0.216 um in place of 0.12 um (run S10).
+- The clock audit did not finish in either run, so the clocks check has no
+  verdict from the command yet; the project's clock check passes (port
+  registers within 12 ps of the mean at SS and FF).
+
+S10: grid and test nets
+-----------------------
+
+S10 is the slice with M6 straps every 5.4 um, M5 straps of 0.216 um and
+the test nets repaired with their case analysis lifted. Between layouts
+the command ran only electrical, slack, power and drop:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 696 s
+   PASS  slack        36 of 36 items passed, 697 s
+   PASS  power        3 of 3 items passed, 1664 s
+   figures: power_mw=43.264 period_ns=1 setup_slack_ns=0.030349 hold_slack_ns=0.007978
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Grid
+     - VDD drop
+     - VSS drop
+     - ``scan_en`` slews over the limit
+   * - S9
+     - M6 every 10.8 um, M5 0.12 um
+     - 12.9 mV (1.84%)
+     - 10.2 mV (1.46%)
+     - 48, worst 0.379 ns
+   * - S10
+     - M6 every 5.4 um, M5 0.216 um
+     - 5.9 mV (0.84%)
+     - 4.9 mV (0.70%)
+     - none
+
+The drop is taken with sources only at the 384 VDD and 400 VSS contacts of
+the top's M7 straps on the slice's M6 pins that both columns share, and
+with 3 mW a macro. The slice's global route has 346 tracks over the
+adjusted capacity (77 in S9), and the detailed route and the ECO end with
+no violation.
+
+Timing at sign-off
+------------------
+
+Worst slack in ps from the command's timing reports; no path fails, so
+the total negative slack is 0 in every case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Mode
+     - Setup SS
+     - Hold SS
+     - Setup TT
+     - Hold TT
+     - Setup FF
+     - Hold FF
+   * - S7
+     - func
+     - +35.5
+     - +25.3
+     - +119.9
+     - +20.0
+     - +143.1
+     - +9.1
+   * - S9
+     - func
+     - +29.7
+     - +31.2
+     - +129.4
+     - +20.4
+     - +157.4
+     - +9.5
+   * - S9
+     - shift
+     - +9,029.7
+     - +31.2
+     - +9,129.4
+     - +20.4
+     - +9,157.4
+     - +9.5
+   * - S10
+     - func
+     - +30.3
+     - +24.1
+     - +119.2
+     - +18.0
+     - +136.8
+     - +8.0
+   * - S10
+     - shift
+     - +9,030.4
+     - +24.1
+     - +9,119.2
+     - +18.0
+     - +9,136.8
+     - +8.0
+
+Not judged
+----------
+
+The clocks check (audit unfinished in S7 and S9), the mutants of S9 (run
+stopped) and the record of the figures, which the stopped runs did not
+write.
