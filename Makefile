@@ -423,7 +423,7 @@ signoff: platform
 # floorplan and scan targets and proved equal to its RTL; the top is placed
 # on the slice's views for its floorplan check. Every part runs, and any
 # failure fails the whole.
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 flow-ci: check-placed check-floorplan check-floorplan-top check-cases check-macro equivalence-slice sim-cases
 
