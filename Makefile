@@ -279,9 +279,16 @@ $(TOP)/7_congestion.png: $(TOP)/7_grt.odb flow/congestion_map.py
 # The routed layouts for the documents, 900 pixels wide.
 doc-images: doc/images/rxe_slice.png doc/images/rxe_top.png
 
-doc/images/%.png: $(BUILD)/%/final/%.odb flow/image.tcl
-	LEVEL=$* PLATFORM=$(PLATFORM_DIR) BUILD=$(BUILD) DEF=$(BUILD)/$*/final/$*.def IMAGE=$@ PIXELS=900 \
-		QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl > $(BUILD)/$*/doc_image.log 2>&1
+# A pattern rule would replace only the first stem of its prerequisite, so
+# each level has its own rule.
+doc_image = LEVEL=$(1) PLATFORM=$(PLATFORM_DIR) BUILD=$(BUILD) DEF=$(BUILD)/$(1)/final/$(1).def IMAGE=$@ \
+	PIXELS=900 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl > $(BUILD)/$(1)/doc_image.log 2>&1
+
+doc/images/rxe_slice.png: $(SLICE)/final/rxe_slice.odb flow/image.tcl
+	$(call doc_image,rxe_slice)
+
+doc/images/rxe_top.png: $(TOP)/final/rxe_top.odb flow/image.tcl
+	$(call doc_image,rxe_top)
 
 %.png: %.odb flow/image.tcl
 	LEVEL=$(notdir $(*D)) PLATFORM=$(PLATFORM_DIR) BUILD=$(BUILD) DEF=$*.def IMAGE=$@ \
