@@ -83,12 +83,6 @@ load_ff = 10
 # Shift mode only shifts the scan chains and is not searched, so the resets
 # need no entry of their own there.
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "in shift mode test_mode is 1 and each reset synchronizer passes its pin straight to the registers (a reset bypass for scan); the tester holds both resets high while it shifts, so nothing crosses"
-
-[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
