@@ -6,6 +6,7 @@ build=$3
 platform=$4
 threads=$5
 clocks=$6
+resets=${7:-}
 
 # eqcheck refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with its inputs one level down.
@@ -50,10 +51,18 @@ quote() { printf "'%s'" "$1"; }
   done
   echo "]"
   echo "mode: replace"
-  echo "golden_x: free"
+  # The reference reads past the end of the inline ring's 24-entry tables
+  # (x in its findings), where the RTL leaves the value open.
+  echo "golden_x: dont_care"
   echo "coarse_cells: true"
   echo "clock: [$(echo $clocks | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")]"
   echo "constants: {scan_en: 0}"
+  # Registers that no reset sets may start anywhere in the netlist, so both
+  # designs are compared from the end of a reset held for four edges.
+  if [ -n "$resets" ]; then
+    echo "reset: {$(echo $resets | sed 's/ /, /g; s/=/: /g')}"
+    echo "reset_cycles: 4"
+  fi
   echo "ignored_cells: ['TAPCELL_ASAP7_75t_R']"
   echo "hints: ['hints']"
   echo "threads: $threads"

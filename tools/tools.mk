@@ -23,8 +23,8 @@ pnr_stage = $(PNR_TOOL) -exit -no_splash -threads $(THREADS) -log $(BUILD)/$(1)/
 pnr_run = $(PNR_TOOL) -exit -no_splash -threads $(THREADS) -log $(BUILD)/$(1)/$(2).log $(3) > /dev/null 2>&1
 
 # EQUIVALENCE
-# $(call equivalence,LEVEL,NETLIST,CLOCKS)
-equivalence = tools/eqcheck.sh $(1) $(2) $(BUILD) $(PLATFORM_DIR) $(THREADS) "$(3)"
+# $(call equivalence,LEVEL,NETLIST,CLOCKS,RESETS as NAME=VALUE)
+equivalence = tools/eqcheck.sh $(1) $(2) $(BUILD) $(PLATFORM_DIR) $(THREADS) "$(3)" "$(4)"
 
 # SIMULATION
 # $(call simulate,FILE LIST,TOP,SEED)
