@@ -263,6 +263,14 @@ $(addprefix $(SLICE)/final/rxe_slice,.v .spef .func.sdc .shift.sdc): $(SLICE)/fi
 $(addprefix $(TOP)/final/rxe_top,.v .spef .func.sdc .shift.sdc): $(TOP)/final/rxe_top.odb
 	@test -f $@
 
+# Every stage writes its netlist beside its database, so a netlist that a
+# check reads (such as the top's placed one, in CI) brings its stage.
+$(SLICE)/%.v: $(SLICE)/%.odb
+	@test -f $@
+
+$(TOP)/%.v: $(TOP)/%.odb
+	@test -f $@
+
 # FEED POINTS
 # The drop analysis of each level is fed where the top's grid lands; the
 # two files are written from the top's floorplan and committed.
@@ -396,7 +404,7 @@ check-cases-final: $(SLICE)/final/rxe_slice.odb $(TOP)/final/rxe_top.odb
 
 # EQUIVALENCE
 equivalence-slice: $(SLICE)/4_place.odb $(SLICE)/sources.f
-	$(call equivalence,rxe_slice,$(SLICE)/4_place.v,core_clk)
+	$(call equivalence,rxe_slice,$(SLICE)/4_place.v,core_clk,core_rst_n=0)
 
 # EARLY SIGN-OFF
 early: early-slice early-top
