@@ -1686,6 +1686,21 @@ module rxe_tb;
       serving = 1;
       wait_idle();
 
+      // A small first beat without pkt_last is accepted and leaves the input stage in one
+      // cycle, so the next first beat of the same queue meets the ring check in the cycle
+      // after an acceptance. The rings go back to 16 entries first, because a ring of one
+      // entry is full after every acceptance and would hide a wrong check.
+      note("small first beats back to back on one queue, each queue of slice 0");
+      for (int queue = 0; queue < QUEUES; queue += SLICES)
+        u_register.port.write(queue_register(queue, RING_SIZE), 4);
+      for (int queue = 0; queue < QUEUES; queue += SLICES)
+        for (int k = 0; k < 4; k++) push_beats(queue, $urandom_range(COMPLETION_PAYLOAD), 0, 1, 1, -1);
+      wait_idle();
+      for (int queue = 0; queue < QUEUES; queue += SLICES) begin
+        u_register.port.check(queue_register(queue, OVERRUNS));
+        u_register.port.check(queue_register(queue, STARTED));
+      end
+
       // Replays murphi_table_full: with the write stream held, a queue gets more messages
       // than its slice has room for, and the ingress must stall rather than reuse room.
       // A small first beat without its last beat closes at once and frees the input stage in
