@@ -1565,6 +1565,7 @@ module rxe_tb;
       int start;
       int others[$];
       int single_queues[$];
+      int drops_before[QUEUES];
       entry_t entry;
       bit [63:0] mask = 0;
       longint unsigned completed_before;
@@ -1730,6 +1731,50 @@ module rxe_tb;
         wait_idle();
         if (model.queues[table_queues[i]].overruns != overruns)
           fail($sformatf("bench: table queue %0d overran its ring", table_queues[i]));
+      end
+
+      // The first entry of a three-entry descriptor meets a full share. Two messages then free
+      // at least two slots before its other two entries arrive, and those must still be dropped.
+      // A new descriptor of two entries fits the share afterwards.
+      note("the rest of a dropped descriptor after its share has room again, each queue of slice 0");
+      feeding = 0;
+      while (u_fetcher.backlog.size() > 0) @(posedge core_clk);
+      wait_idle();
+      for (int queue = 0; queue < QUEUES; queue += SLICES) begin
+        int room = cache_room(queue);
+        for (int i = 0; i < room; i++) push_descriptor(queue, 1, 64);
+        entry.length = 64;
+        entry.address = allocate(64, 0, 0);
+        u_fetcher.push(queue, entry, 0);
+      end
+      while (u_fetcher.backlog.size() > 0) @(posedge core_clk);
+      cycles(SETTLE);
+      for (int queue = 0; queue < QUEUES; queue += SLICES) begin
+        if (!model.queues[queue].dropping)
+          fail($sformatf("bench: queue %0d share not full at the dropped entry", queue));
+        send(queue, 64);
+        send(queue, 64);
+      end
+      wait_idle();
+      for (int queue = 0; queue < QUEUES; queue += SLICES) begin
+        for (int i = 0; i < 2; i++) begin
+          entry.address = allocate(64, 0, 0);
+          u_fetcher.push(queue, entry, i == 1);
+        end
+      end
+      while (u_fetcher.backlog.size() > 0) @(posedge core_clk);
+      cycles(SETTLE);
+      for (int queue = 0; queue < QUEUES; queue += SLICES) begin
+        u_register.port.check(queue_register(queue, FILL_DROPS));
+        drops_before[queue] = model.queues[queue].fill_drops;
+        push_descriptor(queue, 2, 64);
+      end
+      while (u_fetcher.backlog.size() > 0) @(posedge core_clk);
+      cycles(SETTLE);
+      for (int queue = 0; queue < QUEUES; queue += SLICES) begin
+        if (model.queues[queue].fill_drops != drops_before[queue])
+          fail($sformatf("bench: queue %0d dropped the new descriptor", queue));
+        u_register.port.check(queue_register(queue, FILL_DROPS));
       end
       finish_run();
     endtask
