@@ -72,16 +72,6 @@ if {$level eq "rxe_slice"} {
     set top_signal_layer M7
 }
 
-# SETUP MARGIN
-# Flat timing takes the port budgets from the mean arrival of every
-# register, the slices' included, which lies about 16 ps off the top's own
-# mean. The top repairs setup with 20 ps to spare from the clock tree on.
-if {$level eq "rxe_slice"} {
-    set setup_margin 0
-} else {
-    set setup_margin 20
-}
-
 # PINS
 # Tracks of a layer along one die edge, in microns, that no supply wire of
 # that layer covers, from lo to hi along the edge.

@@ -140,7 +140,7 @@ report_worst_slack -min -digits 1 >> $reports/6_summary.txt
 # Hold is repaired at both corners with 10 ps in hand, since a slice's
 # paths read a few ps worse in flat timing than alone.
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement

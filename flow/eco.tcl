@@ -41,7 +41,7 @@ if {$level ne "rxe_top"} {
     repair_test_nets -slew_margin 25 -cap_margin 10
     set_propagated_clock [all_clocks]
 }
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement

@@ -32,7 +32,7 @@ global_route -start_incremental
 if {$level ne "rxe_top"} {
     repair_design
 }
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_congestion_repaired.rpt

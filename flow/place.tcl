@@ -7,33 +7,6 @@ set_wires
 bar_cells
 set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
 
-# AXI OUTPUT REGISTERS
-# Left free, the placer pulled the AXI output registers down the spine
-# toward the write queue, up to 210 um from their pins, and the output
-# paths missed their budget by 25 ps in flat timing. They are held in the
-# north band under the AXI pins, and the queue paths take the distance.
-if {$level eq "rxe_top"} {
-    set block [ord::get_db_block]
-    set micron [$block getDbUnitsPerMicron]
-    set pin_x {}
-    foreach bterm [$block getBTerms] {
-        if {[string match axi_* [$bterm getName]]} {
-            lappend pin_x [[[lindex [$bterm getBPins] 0] getBBox] xMin]
-        }
-    }
-    set core [$block getCoreArea]
-    set region [odb::dbRegion_create $block axi_output]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [expr {[tcl::mathfunc::min {*}$pin_x] - 10 * $micron}] \
-        [expr {[$core yMax] - int(30.24 * $micron)}] [expr {[tcl::mathfunc::max {*}$pin_x] + 10 * $micron}] [$core yMax]
-    set group [odb::dbGroup_create $region axi_output]
-    foreach inst [$block getInsts] {
-        if {[string match {u_axi_write.axi_*} [$inst getName]]} {
-            $group addInst $inst
-        }
-    }
-}
-
 # GLOBAL PLACEMENT
 # Cells swell until the routes reach 90% of the capacity that global
 # routing leaves after its reserve.
