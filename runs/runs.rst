@@ -7,7 +7,9 @@ wires; their hold is before hold repair and they have no DRC count. From
 S6 and T7 on, runs go through the clock tree and routing. For those, WNS,
 TNS and hold are the sign-off command's figures where a sign-off run was
 made, else the flow's own at global route after repair (marked "grt"),
-with the figure before repair in parentheses. Overflow is the global
+with the figure before repair in parentheses. The trial builds T14 to T16
+had no sign-off run, and give the flow's own figures on the routed,
+extracted top (marked "flow"). Overflow is the global
 router's, in tracks over the adjusted capacity after repair; DRC is the
 detailed router's count. Area is the placed design area with the memories
 (the slice) or with the slices (the top).
@@ -244,6 +246,56 @@ detailed router's count. Area is the placed design area with the memories
      - 208
      - 0
      - 181,241
+     - Top sign-off run
+   * - S11
+     - slice as S10, rebuilt on commit 7e2650b
+     - sign-off, SIGNOFF PASS
+     - +30.3 (SS), +136.8 (FF)
+     - 0
+     - +24.1 (SS), +8.0 (FF)
+     - 346
+     - 0
+     - 12,228
+     - Slice sign-off runs
+   * - T13
+     - top on S11, rebuilt on commit 7e2650b
+     - sign-off, SIGNOFF FAIL (drc, ir, levels)
+     - +18.3 (SS), +178.6 (FF)
+     - 0
+     - +37.1 (SS), +12.4 (FF)
+     - 170
+     - 0
+     - 181,241
+     - Top sign-off run
+   * - T14
+     - T13 with the AXI output registers in the north band
+     - GDS
+     - 0.0 (flow, SS)
+     - 0
+     - +10.6 (flow)
+     - 5,509
+     - 0
+     - 179,440
+     - Top sign-off run
+   * - T15
+     - T14 with a 20 ps setup margin at the top
+     - GDS
+     - 0.0 (flow, SS)
+     - 0
+     - +10.9 (flow)
+     - 4,649
+     - 0
+     - 179,327
+     - Top sign-off run
+   * - T16
+     - T14 with a 30 ps setup margin at the top
+     - GDS
+     - 0.0 (flow, SS)
+     - 0
+     - +11.1 (flow)
+     - 4,880
+     - 0
+     - 179,524
      - Top sign-off run
 
 The first synthesis of the slice, which set the slice's outline, is in

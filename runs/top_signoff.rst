@@ -1,0 +1,206 @@
+Top sign-off run
+================
+
+The top is judged whole on the slice of S11, whose own whole run passed.
+T12 was the first whole run of the top and did not finish. T13 is the top
+built again from a clean build folder on commit 7e2650b, with the design
+area (181,241 um2) and pictures of T12, and its whole run took about 2 h
+10 min on eight cores, most of it in DRC.
+
+T12: first whole run
+--------------------
+
+T12 stopped when the session that ran it ended. Up to then lock, size,
+design, bench, coverage, equiv, rtl, gatesim, placement, mutants, lvs,
+power and grid had passed. Two checks failed on the configuration:
+
+- structure, on the constant AXI outputs (``axi_awsize``,
+  ``axi_awburst``, ``axi_awcache``, ``axi_awprot`` and the upper five
+  ``axi_awlen`` bits, 17 bits in all), which the interface specification
+  fixes. They are listed under ``[[allow]]`` with that reason.
+- crossings, on an entry for the resets in shift mode, a mode that the
+  check does not search, so the entry matched nothing. The entry is gone,
+  and crossings passes (T13).
+
+T13: whole run
+--------------
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 3261 s
+   PASS  clocks       10 of 10 items passed
+   FAIL  drc          3 of 4 items passed, 6361 s
+           fail rule/M4.W.3: 3008 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+   FAIL  ir           0 of 2 items passed, 7260 s
+           fail drop/VDD: 8.6977 % (at most 2), 60.9 mV at u_slice_7 (436.32, 42.9)
+           fail drop/VSS: 6.0626 % (at most 2), 42.4 mV at u_slice_6 (125.82, 42.516)
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail pending/*: nothing fails under the pending row rxe_top:levels: remove the row
+   SIGNOFF FAIL rxe_top (not signed off): 26 passed; failed: ir, drc, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T13
+   * - Setup slack, func, SS
+     - +18.3 ps (``axi_wready`` to the W queue)
+   * - Output setup slack, func, SS
+     - +37.5 ps (``axi_wdata[481]``)
+   * - Hold slack, FF
+     - +12.4 ps (a scan input in the AXI output register)
+   * - Port register skew, core_clk, SS
+     - 16.5 ps (at most 50)
+   * - Power, workload at TT
+     - 378.7 mW, the slices at 43.26 mW each
+   * - Mutants caught
+     - 29 of 30, and 18 of 20 in control logic
+   * - Router markers, global route overflow
+     - 0, 170 tracks
+
+levels
+~~~~~~
+
+The item on the slice's own run passed. The run failed only on the pending
+row ``rxe_top:levels``, which had stood there while the slice had no whole
+run on its present GDS. The row was taken out during the run, after the run
+had read the list.
+
+drc
+~~~
+
+All 3,008 markers of M4.W.3 lie over the slices' memories, on the slice's
+via arrays from its M5 straps down to the memories' M4 supply pins (via
+``via4_5_216_96``, whose M4 landing is 96 nm tall, four times the minimum
+width). The slice's own run takes the memories, which have no layout, as
+their LEF pins, so each landing merges with a pin and its run passes. At the
+top the memories inside the slice's GDS stay empty, and the landings stand
+alone. The check ``check-memory-markers`` holds every M4.W.3 marker of the
+top's last run to the 48 memory footprints:
+
+.. code-block:: text
+
+   check_memory_markers: PASS, all 3008 markers of M4.W.3 lie over the 48 memories of 8 slices
+
+The item is pending as a limit of the command, and the slice's layout is
+unchanged. Every other rule either passes or is one that stock blocks break
+too.
+
+ir
+~~
+
+The top is fed at one point per rail every 50 um on M9, as the plan states.
+Two things make up the drop:
+
+- Each slice draws its 43.3 mW at one node of the top's grid, at its
+  centre, so its whole current passes one via stack, and the worst drop
+  (60.9 mV on VDD) is at that node of slice 7. In the slice itself the same
+  power is spread over its 384 VDD and 400 VSS contacts.
+- The top's own rows see up to 22 mV (3.1%) on VDD in the east channels
+  between slice rows (for example at (443.4, 88.3)), against the top's 2%
+  share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - VDD drop at the top's own rows
+     - Nodes
+   * - 0 to 5 mV
+     - 252,395
+   * - 5 to 10 mV
+     - 654,338
+   * - 10 to 15 mV
+     - 439,539
+   * - 15 to 20 mV
+     - 72,686
+   * - 20 to 25 mV
+     - 21,508
+
+The channels get their supply from the core grid's M5 and M6 straps and the
+M7 straps every 20 um over the top's own region. A grid with M7 straps every
+10 um there, as over the slices, and wider M8 and M9 straps is the next
+step. It was not built in this pass, so both ir items stay pending.
+
+Flat timing
+~~~~~~~~~~~
+
+The project's flat timing of T13 (both netlists, read_spef -path for each
+slice copy) passes func at FF and shift at both corners, and misses func at
+SS:
+
+.. code-block:: text
+
+   mode func, corner SS, 8 slice copies
+   setup: worst -24.9 ps, total -301.5 ps
+   hold: worst 33.8 ps, total 0.0 ps
+   flat_timing: FAIL, func at SS: setup -24.9 ps, hold 33.8 ps
+
+The paths run from the AXI W data registers to their pins. The placer had
+pulled those registers down the spine toward the write queue, up to 210 um
+from their pins, so each path has about 300 ps of buffered wire, and their
+clock arrives 580 ps after the root against a mean of 537 ps. Flat
+timing takes the port budgets from the mean arrival of every register, the
+slices' included, which lies 16 ps earlier than the top's own mean, so the
+top alone passes with +37.5 ps and the flat view misses.
+
+Trial builds T14 to T16
+-----------------------
+
+Three trial builds of the top, not judged by the command, tried two
+changes in the flow:
+
+- an inclusive region in the north band under the AXI pins for the AXI
+  output registers (``u_axi_write.axi_*``), set before global placement;
+- a setup margin for the top's repairs from the clock tree on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Global route overflow
+     - Router markers
+     - Flat func SS setup (ps)
+     - Flat func FF hold (ps)
+   * - T13
+     - none
+     - 170
+     - 0
+     - -24.9 (total -301.5)
+     - +10.0
+   * - T14
+     - region
+     - 5,509
+     - 0
+     - -9.5
+     - +7.4
+   * - T15
+     - region, 20 ps margin
+     - 4,649
+     - 0
+     - -0.0
+     - +4.7
+   * - T16
+     - region, 30 ps margin
+     - 4,880
+     - 0
+     - -2.4
+     - +8.6
+
+With the region the W data outputs meet their budget in the flat view. The
+worst paths then run from ``axi_awready`` and ``axi_wready`` into the AXI
+stage and its clock gates, which the tree clocks about 100 ps before the
+reference. The margin closes them to within a picosecond. The global route
+overflow rises to 4,600 to 5,500 tracks, tightest in the channel below slice
+row 0 (128 to 140% of what detailed routing can fill), and the detailed
+route still ends clean. A whole run of
+such a top would not have finished in this pass, so the flow keeps the T13
+settings, and both changes wait for the next layout of the top together
+with its grid.
+
+Not judged
+----------
+
+- The trial builds T14 to T16 had no sign-off run.
+- T13 was judged before the bench gained the checks for two slice mutants
+  (the ring test after an acceptance and the end of a dropped descriptor).

@@ -17,39 +17,86 @@ Staging is banked as four `fakeram_256x64` side by side, enabled together with
 one address, so the withdrawn 256x128 shape is replaced without a bank select
 and the staging read stays one cycle.
 
-**Status: not signed off.** The RTL of both levels passes all eleven testbench runs (workload 940 W beats
-per 1,000 cycles against at least 900, latency 11 edges against at most 13)
-with mutants and coverage, and both levels reach routed GDS. The slice passes
-every sign-off check that has been run on its present layout (S9 whole, S10
-for timing, power and drop), but no whole run of the present slice has given
-SIGNOFF PASS yet, and the top's first whole run (T12) was still open when
-these figures were taken. What stays open is listed in `signoff/pending` and
-below. RTL freeze is not declared.
+**Status.** The slice is signed off: its whole sign-off run S11 gave
+SIGNOFF PASS in both modes at every corner. The top is not signed off. Its
+whole run T13 passed 26 checks and failed three: `drc` (3,008 markers of one
+rule, all over the slices' memories, where the command leaves the memories
+inside the slice without their pins; listed as a limit of the command),
+`ir` (8.70% drop on VDD against the top's 2% share) and `levels` (only a
+stale row of the open-items list that the run read at its start). The own
+flat timing across the hierarchy misses setup by 24.9 ps at the slow corner
+on the AXI W data outputs. Every open item stands in `signoff/pending` and in
+the list below. RTL freeze is declared on the RTL of commit `ca4a70a`.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (see `runs/runs.rst`),
-on commit `cf47833` for layout and `2094a2f` for the testbench. Figures that
-rest on the SRAMs' typical-only timing views are estimates.
+Figures come from the runs named in the last column (see `runs/runs.rst`):
+S11 and T13 are whole sign-off runs of the layouts built on commit
+`7e2650b`, whose flow, constraints and RTL are those of the present commit;
+own checks ran on the same layouts. Bench figures come from the sign-off
+runs' bench on the bench of that commit. Figures that rest on the memories'
+typical-only timing views are estimates.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup, slice, SS 0.63 V 100 C | slack >= 0 at 1.0 GHz, 30 ps uncertainty, 5% OCV | +30.3 ps (func and shift) | S10 sign-off slack |
-| core_clk hold, slice, FF | slack >= 0, 10 ps uncertainty | +8.0 ps | S10 sign-off slack |
-| Flat timing across the hierarchy, func | setup and hold >= 0 | SS setup +17.9 ps, hold +32.4 ps; FF setup +189.9 ps, hold +7.4 ps | T11, own flat-timing script |
-| Small-message latency, ingress to AXI | at most 13 cycles | 11 edges from the edge that takes the beat | bench run `latency` |
-| Sustained write throughput | at least 0.9 W beats a cycle | 0.940 (seeds 1 to 3: 940, 938, 937) | bench run `workload` |
-| SLVT share | at most 32% of cells | slice 3.6%, top 2.7% | S10, T12 placement |
-| Starting utilization, slice | 52% | 52.0% (250.56 x 85.05 um) | S10 floorplan |
-| Channels between slices | at most 12 um | 9.99 um | T12 floorplan |
-| Static IR drop, slice share | at most 1% | 0.84% (5.9 mV) | S10 sign-off ir |
-| Static IR drop, top share | at most 2% | not yet judged on the present layout | T12 (running) |
-| Slice cells (synthesis) | estimate 28,000, ceiling 56,000 | 39,799 at four queues | synthesis, commit `ca4a70a` |
-| Top's own cells (synthesis) | estimate 14,000, ceiling 28,000 | 25,716 | synthesis, commit `ca4a70a` |
-| Routing, DRC, LVS, slice | clean | clean (0 router markers; DRC and LVS pass) | S9 sign-off |
-| Withdrawn 256x128 shape | in no netlist, LEF, DEF or GDS | absent at both levels | own check `check-macro`, `check-cases` |
-| Scan chains | every flop, one clock domain a chain | slice 4 chains (3,262 to 3,263 flops); top 37 chains | own scan shift simulation |
+| core_clk setup, slice, SS 0.63 V 100 C | slack >= 0 at 1.0 GHz, 30 ps uncertainty, 5% OCV | +30.3 ps (func and shift) | S11 sign-off slack |
+| core_clk hold, slice, FF | slack >= 0 | +8.0 ps | S11 sign-off slack |
+| core_clk setup and hold, top on the slice's views | slack >= 0 | setup +18.3 ps (SS), hold +12.4 ps (FF) | T13 sign-off slack |
+| Flat timing across the hierarchy | setup and hold >= 0 | **func SS setup -24.9 ps** (hold +33.8); func FF +161.9 / +10.0; shift SS +404.6 / +33.8; shift FF +707.7 / +10.0 ps | T13, own flat timing |
+| Small-message latency, ingress to AXI | at most 13 cycles | 11 edges from the edge that takes the beat | bench run `latency` (S11, T13) |
+| Sustained write throughput | at least 900 W beats per 1,000 cycles | 940 | bench run `workload` (S11, T13) |
+| Port register skew | at most 50 ps | slice 10.9 ps, top 16.5 ps (SS) | S11, T13 sign-off clocks |
+| SLVT share | at most 32% of cells | slice 2.3%, top 9.2% | S11, T13, own threshold check |
+| Starting utilization, slice | 52% | 52.6% (250.56 x 85.05 um) | S11, own floorplan check |
+| Channels between slices | 10 um, within the 12 um limit | 9.99 um (37 rows) | T13, own floorplan check |
+| Static IR drop, slice share | at most 1% | VDD 0.84% (5.9 mV), VSS 0.70% | S11 sign-off ir |
+| Static IR drop, top share | at most 2% | **VDD 8.70%, VSS 6.06%** | T13 sign-off ir |
+| Power, workload at TT | none | slice 43.26 mW, engine 378.7 mW | S11, T13 sign-off power |
+| Slice cells (synthesis) | nearest 28,000 by `QUEUES_PER_SLICE` | 39,793 at four queues (the smallest setting) | S11 sign-off size |
+| Top's own cells (synthesis) | estimate 14,000 | 25,708 | T13 sign-off size |
+| Routing and LVS | clean | clean at both levels | S11, T13 sign-off |
+| DRC | no class beyond a stock block's | slice clean; **top 3,008 M4.W.3 markers**, all over the memories | S11, T13 sign-off drc; own `check-memory-markers` |
+| Withdrawn 256x128 shape | in no netlist, LEF, DEF or GDS | absent at both levels | own `check-macro` |
+| Scan chains | every flop, one clock domain a chain | slice 4 chains of 3,293 flops; top 37 chains, 116,750 flops with the slices' | own scan shift simulation on the final netlists |
+| Coverage | 90% of lines and branches | top bench: lines 99.6%, branches 98.7% | T13 sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | slice 27 of 30, 20 of 20; top 29 of 30, 18 of 20 | S11, T13 sign-off mutants |
 
+## Open items
+
+- Top IR drop: 8.70% on VDD and 6.06% on VSS against 2%. Each slice's
+  power enters the top's grid at one node, and the top's own rows reach
+  3.1% in the channels. The top grid needs M7 straps every 10 um over its
+  own region and wider M8 and M9 straps.
+- Top DRC: the 3,008 M4.W.3 markers lie on the slice's supply vias over the
+  memories' M4 pins. The slice's own run, which gives the memories their
+  LEF pins, passes; at the top the command leaves the nested memories
+  empty. This is a limit of the command, and `check-memory-markers` stands
+  in for it.
+- Flat timing, func at SS: -24.9 ps on the AXI W data outputs, whose
+  registers the placer puts up to 210 um from their pins. Trial builds that
+  hold those registers in the north band and repair with a 20 ps margin
+  brought the miss to 0.0 ps (T15); they were not signed off in this pass.
+- The cell counts exceed the plan: the slice has 39,793 cells at the
+  smallest queue setting (aim 28,000) and the top 25,708 (estimate 14,000).
+- Surviving mutants of the top's last run (T13): two in the slice's write
+  planner (`plan_pulled`) and one in the scatter engine (`read_wait`). The
+  realigner's `a_complete` survivor of the slice's run changes only lanes
+  whose strobe is low, which the specification leaves undefined.
+- The reference model counts a cache slot as used until its `fill_free`
+  report, while the specification frees it when its message has taken its
+  last scatter byte or completed. The bench waits for idle before an entry
+  is sent into an exactly full share, which hides the difference.
+- CI takes about 35 minutes on this machine, over its 20-minute aim; the
+  mutation tests at both levels take most of it.
+- The GDS carries the time it was written, so a clean rebuild gives a slice
+  GDS with equal layout but a new checksum, and the top's `levels` check
+  then needs a new slice run (`make signoff` runs both).
+
+## RTL freeze
+
+The RTL of commit `ca4a70a` is frozen. No later commit changes `rtl/`.
+From here on an RTL change needs a reason from a sign-off report, a review
+finding or a failing test, named in its commit.
 
 ## Repository
 
@@ -62,7 +109,7 @@ rest on the SRAMs' typical-only timing views are estimates.
 | `tb/` | Top-level self-checking testbench (11 runs), scan shift and four-state benches (`scan/`) |
 | `constraints/` | SDC per level and mode (`func`, `shift`) and the slice's port budgets |
 | `flow/` | Layout stages in OpenROAD Tcl: platform copy, floorplan, power grid, scan, placement, clock tree, routing, ECO, abstract and views, GDS |
-| `scripts/` | Own checks: floorplan and pin order, placement, withdrawn macro, threshold share, clocks, flat timing |
+| `scripts/` | Own checks: floorplan and pin order, placement, withdrawn macro, threshold share, clocks, flat timing, DRC markers over the memories |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools, with their versions (see `tools/README.rst`) |
 | `signoff/` | Sign-off configurations per level, the specification's limits and `pending` (open items) |
 | `runs/` | Table of runs and a record of each run that decided something |
@@ -78,7 +125,7 @@ without the withdrawn `fakeram_256x128`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (what CI runs): sign-off checks lock, design, bench and mutants at both levels, the slice through placement with its checks, the equivalence proof of the placed slice, early sign-off of both levels, scan shift and four-state checks with their bad inputs |
+| `make ci` | The test command (what CI runs): sign-off checks lock, design, bench, coverage and mutants at both levels, the slice through placement with its checks, the equivalence proof of the placed slice, the top through placement for its floorplan check, early sign-off of both levels, and the own checks with their bad inputs |
 | `make final-slice abstract final-top` | Both levels to routed GDS |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels under `build/handoff/` |
 | `make signoff` | Every level from a clean checkout to GDS, then the sign-off command and the own scripts |
