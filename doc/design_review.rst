@@ -127,9 +127,11 @@ later change to the architecture is reviewed the same way and added here.
      - medium
      - M7 straps about every 10 um over the slices. The slice's IR analysis
        takes its sources only at those contacts.
-     - The ``ir`` check of the slice's sign-off. In "Slice sign-off runs"
-       the drop was 1.84% on VDD (run S9), and the denser slice grid that
-       followed has not been judged. Open.
+     - The ``ir`` check of the slice's sign-off with its sources at those
+       contacts: 0.84% on VDD and 0.70% on VSS in run S11 ("Slice sign-off
+       runs"). The top's own share is judged by the ``ir`` check of the
+       top, with feed points at the bumps, and misses its 2% (8.70% on VDD,
+       run T13, "Top sign-off run"). Open for the top.
    * - S1
      - A message cut off at the dispatcher (its queue disabled mid-message, or
        a first beat for another slice's queue while it is open) leaves an AXI

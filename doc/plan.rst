@@ -834,10 +834,12 @@ All eleven bench runs pass on seed 1 on the RTL of commit ca4a70a, with
 ``workload`` at 940 W beats per 1,000 cycles and ``latency`` at 11 edges. The
 seven model-check counterexamples run as directed cases of ``ordering``,
 ``core_reset`` and ``overrun``, and both models pass (model-checking notes).
-The slice has been through two whole sign-off runs (S7 and S9) and the top
-through one (T12). Neither level is signed off. The slice's static drop on
-its present grid and the top's ``levels`` check, which needs a passing
-slice run on the present GDS and RTL, remain open.
+The slice passed its whole sign-off run S11 on the present layout. The
+top's whole run T13 failed ``drc``, whose markers all lie over the slices'
+memories where the command leaves them without their pins, and ``ir``, at
+8.70% against the top's 2% share, and the project's flat timing misses setup
+by 24.9 ps on the AXI W data outputs (run record "Top sign-off run"). The
+top is not signed off.
 
 Risks
 -----
@@ -856,5 +858,10 @@ Risks
   the latency budget. They meet setup after repair in the top's placements
   (runs T2 to T6). Runs T10 and T11, with the ``wr_more`` arbiter, missed
   setup at global route by 63 and 67 ps.
-* The slice's static drop, 1.84% on VDD against its 1% share in run S9. The
-  denser grid is not yet judged.
+* The top's static drop, 8.70% on VDD against its 2% share in run T13.
+  Its own rows reach 3.1% in the channels, so its grid needs more M7
+  straps over its own region and wider M8 and M9 straps.
+* The AXI output registers. Left to the placer they sit up to 210 um from
+  their pins and miss the port budget in flat timing (T13). Holding them in
+  the north band closes that (trial builds T14 to T16), at the cost of
+  global-route overflow in the channel below slice row 0.
