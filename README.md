@@ -78,10 +78,18 @@ typical-only timing views are estimates.
   brought the miss to 0.0 ps (T15); they were not signed off in this pass.
 - The cell counts exceed the plan: the slice has 39,793 cells at the
   smallest queue setting (aim 28,000) and the top 25,708 (estimate 14,000).
-- Surviving mutants of the top's last run (T13): two in the slice's write
-  planner (`plan_pulled`) and one in the scatter engine (`read_wait`). The
-  realigner's `a_complete` survivor of the slice's run changes only lanes
-  whose strobe is low, which the specification leaves undefined.
+- Surviving mutants. Of the top's run T13, two in the slice's write
+  planner (`plan_pulled`, slices 3 and 5) only keep a pulled slice from
+  raising `wr_more` in the same cycle, and one in the scatter engine
+  (`read_wait`, slice 7) only accepts a scatter message a cycle or two
+  later. Each changes the workload by under 1% (932 to 944 W beats per
+  1,000 cycles) and no order, data or bound that the interface
+  specification fixes (Throughput, Latency, Slice ports), so no bench check
+  can fairly see them. The realigner's `a_complete` survivor of the slice's
+  run changes only lanes whose strobe is low, which the specification leaves
+  undefined. The two other survivors of S11 (the ring test after an
+  acceptance, the end of a dropped descriptor) have bench checks since, and
+  the CI mutant runs no longer list them.
 - The reference model counts a cache slot as used until its `fill_free`
   report, while the specification frees it when its message has taken its
   last scatter byte or completed. The bench waits for idle before an entry
