@@ -94,8 +94,9 @@ typical-only timing views are estimates.
   report, while the specification frees it when its message has taken its
   last scatter byte or completed. The bench waits for idle before an entry
   is sent into an exactly full share, which hides the difference.
-- CI takes about 35 minutes on this machine, over its 20-minute aim; the
-  mutation tests at both levels take most of it.
+- CI takes about 25 minutes on this machine (24 min 47 s on a clean
+  clone), over its 20-minute aim. The mutation tests at both levels take
+  most of it.
 - The GDS carries the time it was written, so a clean rebuild gives a slice
   GDS with equal layout but a new checksum, and the top's `levels` check
   then needs a new slice run (`make signoff` runs both).
