@@ -66,7 +66,10 @@ tapcell -distance 25 -tapcell_master $tap -endcap_master $tap -halo_width_x $hal
 # POWER GRID
 # The top's own rows get M1 and M2 rails with M5 and M6 straps as in the
 # slice. M7 straps every 20 um over the top's own region carry the grid up
-# to the M8/M9 mesh, whose M9 straps are the supply pins. Over the slices
+# to the M8/M9 mesh, whose M9 straps are the supply pins. M8 and M9 take
+# their widest straps (2 um) at 10 and 12.5 um pitch, because signoff reads
+# them at 0.4 ohm a square, and at 1.6 um every 20 and 25 um the top's own
+# rows dropped 3.1% from bumps 50 um apart (run T13). Over the slices
 # each rail has an M7 strap every 10 um, which is where the top meets the
 # slices' M6 pins. Cut pitches on V6, V7 and V8 keep the via arrays within
 # the spacing rules.
@@ -80,8 +83,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.9
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 6.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 25.0 -offset 8.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 10.0 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 12.5 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -41,14 +41,16 @@ proc write_sources {path header sources} {
 
 # TOP
 # Each rail's bumps stand 50 um apart both ways. A rail has an M9 strap
-# every 25 um, so every second strap of each rail carries bumps, and those
+# every 12.5 um, so every fourth strap of each rail carries bumps, and those
 # of VSS sit midway between those of VDD.
 set top_sources {}
-set first 0
 foreach net {VDD VSS} {
     set straps [lsort -integer -index 0 [boxes_on $net M9]]
     set points {}
-    for {set index $first} {$index < [llength $straps]} {incr index 2} {
+    set rail_pitch [expr {[lindex $straps 1 0] - [lindex $straps 0 0]}]
+    set step [expr {max(1, round($bump_pitch * $unit / $rail_pitch))}]
+    set first [expr {$net eq "VDD" ? 0 : $step / 2}]
+    for {set index $first} {$index < [llength $straps]} {incr index $step} {
         lassign [lindex $straps $index] x0 y0 x1 y1
         set x [expr {($x0 + $x1) / 2}]
         for {set y [expr {$y0 + round($bump_pitch / 2 * $unit)}]} {$y < $y1} {set y [expr {$y + round($bump_pitch * $unit)}]} {
@@ -56,7 +58,6 @@ foreach net {VDD VSS} {
         }
     }
     dict set top_sources $net $points
-    set first 1
 }
 write_sources signoff/rxe_top.power.toml "Bumps: one feed point a rail every 50 um each way on M9." $top_sources
 
