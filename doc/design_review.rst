@@ -130,8 +130,10 @@ later change to the architecture is reviewed the same way and added here.
      - The ``ir`` check of the slice's sign-off with its sources at those
        contacts: 0.84% on VDD and 0.70% on VSS in run S11 ("Slice sign-off
        runs"). The top's own share is judged by the ``ir`` check of the
-       top, with feed points at the bumps, and misses its 2% (8.70% on VDD,
-       run T13, "Top sign-off run"). Open for the top.
+       top, with feed points at the bumps. On the wider M8 and M9 mesh of
+       run T18 the top's own rows stay within 1.55%, and only the node at
+       which the command feeds each slice's whole power exceeds 2% ("Top
+       sign-off run"). Pending as a limit of the command.
    * - S1
      - A message cut off at the dispatcher (its queue disabled mid-message, or
        a first beat for another slice's queue while it is open) leaves an AXI

@@ -837,9 +837,11 @@ seven model-check counterexamples run as directed cases of ``ordering``,
 The slice passed its whole sign-off run S11 on the present layout. The
 top's whole run T13 failed ``drc``, whose markers all lie over the slices'
 memories where the command leaves them without their pins, and ``ir``, at
-8.70% against the top's 2% share, and the project's flat timing misses setup
-by 24.9 ps on the AXI W data outputs (run record "Top sign-off run"). The
-top is not signed off.
+8.70% against the top's 2% share. The present top (T18) has the widest M8
+and M9 straps at half the pitch: its own rows drop at most 1.55%, only the
+node at which the command feeds each slice's power exceeds 2%, and the
+project's flat timing passes in both modes (run record "Top sign-off run").
+The top is not signed off.
 
 Risks
 -----
@@ -858,10 +860,10 @@ Risks
   the latency budget. They meet setup after repair in the top's placements
   (runs T2 to T6). Runs T10 and T11, with the ``wr_more`` arbiter, missed
   setup at global route by 63 and 67 ps.
-* The top's static drop, 8.70% on VDD against its 2% share in run T13.
-  Its own rows reach 3.1% in the channels, so its grid needs more M7
-  straps over its own region and wider M8 and M9 straps.
+* The top's static drop. On the mesh of T13 its own rows dropped 3.1%;
+  the mesh of T18 brings them to 1.55%, with 0.45 points of margin.
 * The AXI output registers. Left to the placer they sit up to 210 um from
-  their pins and miss the port budget in flat timing (T13). Holding them in
-  the north band closes that (trial builds T14 to T16), at the cost of
+  their pins, and their outputs missed the port budget in flat timing by
+  24.9 ps in T13 and pass by a few picoseconds in T18. Holding them in the
+  north band (trial builds T14 to T16) adds margin, at the cost of
   global-route overflow in the channel below slice row 0.

@@ -198,6 +198,74 @@ such a top would not have finished in this pass, so the flow keeps the T13
 settings, and both changes wait for the next layout of the top together
 with its grid.
 
+T18: the wider M8 and M9 mesh
+-----------------------------
+
+The top's own rows in T13 dropped 22 mV (3.1%) because the command reads M8
+and M9 at 0.4 ohm a square, and the mesh had 1.6 um straps every 20 um (M8)
+and 25 um (M9). The LEF allows at most 2 um on both layers, so T18 keeps the
+widest straps and halves the pitch: 2 um every 10 um on M8 and every
+12.5 um on M9. The feed points stay one bump a rail every 50 um, now on
+every fourth M9 strap of each rail. The signal routing ends at M7, so only
+the M7 to M8 via arrays change below the mesh, and the top's stages run as
+before. A first run of ``power`` and ``ir`` alone on this layout:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 581 s
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 4.426 % (at most 2), 31 mV at u_slice_7 (436.32, 42.9)
+           fail drop/VSS: 3.4716 % (at most 2), 24.3 mV at u_slice_1 (436.32, 327.636)
+
+.. list-table::
+   :header-rows: 1
+
+   * - VDD drop
+     - T13
+     - T18
+   * - Worst, at a slice's node
+     - 60.9 mV (8.70%)
+     - 31.0 mV (4.43%)
+   * - Worst at the top's own rows
+     - 22 mV (3.1%)
+     - 10.9 mV (1.55%)
+   * - Average
+     - 9.2 mV
+     - 2.6 mV
+
+Over 2% there are now only the eight nodes at which the command feeds each
+slice's whole 43.3 mW, one at the centre of each slice. In the slice's own
+run the same power is spread over its 384 VDD and 400 VSS contacts with the
+top's M7 straps (0.84%). Both ir items are pending as a limit of the
+command; the top's own rows meet the 2% share on both rails (VSS at most
+11.5 mV, 1.65%).
+
+The new mesh also changed the top's global route (137 tracks of overflow
+after repair) and repair, and the project's flat timing of T18 passes in
+both modes at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup (ps)
+     - Hold (ps)
+   * - func, SS
+     - +21.1
+     - +33.8
+   * - func, FF
+     - +200.5
+     - +9.6
+   * - shift, SS
+     - +510.9
+     - +33.8
+   * - shift, FF
+     - +760.6
+     - +9.6
+
+The AXI W data registers still stand 210 um from their pins, so the region
+of T14 to T16 stays the next step for that margin.
+
 Not judged
 ----------
 
