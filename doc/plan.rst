@@ -864,6 +864,6 @@ Risks
   the mesh of T18 brings them to 1.55%, with 0.45 points of margin.
 * The AXI output registers. Left to the placer they sit up to 210 um from
   their pins, and their outputs missed the port budget in flat timing by
-  24.9 ps in T13 and pass by a few picoseconds in T18. Holding them in the
+  24.9 ps in T13 and pass with at least 23 ps in T18. Holding them in the
   north band (trial builds T14 to T16) adds margin, at the cost of
   global-route overflow in the channel below slice row 0.

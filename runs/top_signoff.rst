@@ -263,8 +263,10 @@ both modes at both corners:
      - +760.6
      - +9.6
 
-The AXI W data registers still stand 210 um from their pins, so the region
-of T14 to T16 stays the next step for that margin.
+The ten worst setup paths of func at SS now lie inside the slices (+21.1 to
++23.4 ps), so the AXI W data outputs pass with at least 23 ps, although
+their registers still stand 210 um from their pins. The region of T14 to
+T16 stays a way to add margin there.
 
 Not judged
 ----------
