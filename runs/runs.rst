@@ -297,6 +297,16 @@ detailed router's count. Area is the placed design area with the memories
      - 0
      - 179,524
      - Top sign-off run
+   * - T18
+     - T13 with 2 um M8 and M9 straps at 10 and 12.5 um pitch
+     - GDS; power and ir judged, whole run started
+     - 0.0 (flow, SS)
+     - 0
+     - +10.1 (flow)
+     - 137
+     - 0
+     - 179,109
+     - Top sign-off run
 
 The first synthesis of the slice, which set the slice's outline, is in
 "Slice outline from the first synthesis", and the early sign-off runs of the
