@@ -299,7 +299,7 @@ detailed router's count. Area is the placed design area with the memories
      - Top sign-off run
    * - T18
      - T13 with 2 um M8 and M9 straps at 10 and 12.5 um pitch
-     - GDS; power and ir judged, whole run started
+     - GDS; power and ir judged, whole run out of memory
      - 0.0 (flow, SS)
      - 0
      - +10.1 (flow)

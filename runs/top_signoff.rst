@@ -268,9 +268,22 @@ The ten worst setup paths of func at SS now lie inside the slices (+21.1 to
 their registers still stand 210 um from their pins. The region of T14 to
 T16 stays a way to add margin there.
 
+The whole run of T18, started with 14 parallel jobs while CI ran beside
+it, was stopped by the out-of-memory killer after 52 minutes (one sign-off
+process at 13 GB). Nine checks had passed by then:
+
+.. code-block:: text
+
+   PASS  size         PASS  structure    PASS  design     PASS  equiv
+   PASS  bench        PASS  rtl          PASS  coverage   PASS  gatesim
+   PASS  lock
+   rc 137
+
 Not judged
 ----------
 
 - The trial builds T14 to T16 had no sign-off run.
+- T18 has no whole run. Its timing, clocks, electrical, routing, DRC and LVS
+  checks were not run; T13's stand for the earlier mesh only.
 - T13 was judged before the bench gained the checks for two slice mutants
   (the ring test after an acceptance and the end of a dropped descriptor).

@@ -26,7 +26,10 @@ leaves without their pins at the top), `ir` (8.70% on VDD against the top's
 present top, T18, has a wider M8/M9 mesh: its own rows drop at most 1.55%,
 only the single node at which the command feeds each slice's power exceeds
 2%, and the own flat timing across the hierarchy passes in both modes. Its
-whole run had not finished when these figures were taken. Every open item
+whole run, started with 14 parallel jobs, was stopped by the machine's
+out-of-memory killer after nine checks had passed (lock, size, structure,
+design, equiv, bench, rtl, coverage, gatesim), so T18 has no whole run yet.
+Every open item
 stands in `signoff/pending` and in the list below. RTL freeze is declared on
 the RTL of commit `ca4a70a`.
 
@@ -75,8 +78,10 @@ typical-only timing views are estimates.
   their LEF pins, passes; at the top the command leaves the nested memories
   empty. This is a limit of the command, and `check-memory-markers` stands
   in for it.
-- The whole sign-off run of T18 had not finished when these figures were
-  taken; the top figures marked T13 come from the earlier mesh.
+- T18 has no whole sign-off run: the first, with 14 parallel jobs, ran out
+  of memory (47 GB) after nine checks had passed. It must be run again with
+  eight jobs, as T13 was. The top figures marked T13 come from the earlier
+  mesh.
 - The cell counts exceed the plan: the slice has 39,793 cells at the
   smallest queue setting (aim 28,000) and the top 25,708 (estimate 14,000).
 - Surviving mutants. Of the top's run T13, two in the slice's write
