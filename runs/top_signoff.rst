@@ -269,7 +269,7 @@ their registers still stand 210 um from their pins. The region of T14 to
 T16 stays a way to add margin there.
 
 The whole run of T18, started with 14 parallel jobs while CI ran beside
-it, was stopped by the out-of-memory killer after 52 minutes (one sign-off
+it, was stopped by the out-of-memory killer after nine minutes (one sign-off
 process at 13 GB). Nine checks had passed by then:
 
 .. code-block:: text
