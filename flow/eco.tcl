@@ -36,11 +36,18 @@ global_route -start_incremental
 # extraction on the first routed slice, so the limits keep a margin here.
 # At the top the repair would also buffer every net into a slice for
 # sharper edges (7,805 buffers and 8,500 routing faults on the first try),
-# so the top mends timing alone here.
-if {$level ne "rxe_top"} {
-    repair_test_nets -slew_margin 25 -cap_margin 10
-    set_propagated_clock [all_clocks]
+# so every net but the two test ports' is held by dont_touch there. The
+# test_mode wire, which no port buffer takes while it is under case
+# analysis, ran 307 um unbuffered in T18 and broke the slew limit.
+if {$level eq "rxe_top"} {
+    set held_nets [get_nets -filter "name != test_mode && name != scan_en" *]
+    set_dont_touch $held_nets
 }
+repair_test_nets -slew_margin 25 -cap_margin 10
+if {$level eq "rxe_top"} {
+    unset_dont_touch $held_nets
+}
+set_propagated_clock [all_clocks]
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 detailed_placement
