@@ -108,6 +108,42 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid slices -layers {M7 M8} -cut_pitch 0.078
 pdngen
 
+# DOUBLE VIAS
+# Where an M7 strap of the slices' grid runs on across a channel, it meets
+# the core grid's M6 strap there, and both grids drop their M6 to M7 vias on
+# the same crossing. The slices' grid lands on the strap's edges with 1x2
+# arrays that sit 8 nm from the core grid's 3x2 array (V6 cut spacing, 200
+# router markers in T18). Each via that lies inside a larger M6 to M7 via of
+# its net on the same M7 strap is removed, which leaves the connection to
+# the larger array.
+foreach net_name {VDD VSS} {
+    set vias_by_strap [dict create]
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] && [$sbox getBlockVia] ne "NULL"
+                    && [[[$sbox getBlockVia] getBottomLayer] getName] eq "M6"} {
+                dict lappend vias_by_strap "[$sbox xMin] [$sbox xMax]" $sbox
+            }
+        }
+    }
+    set inner_vias {}
+    dict for {strap sboxes} $vias_by_strap {
+        foreach inner $sboxes {
+            foreach outer $sboxes {
+                if {[$outer yMin] <= [$inner yMin] && [$inner yMax] <= [$outer yMax]
+                        && [$outer getDY] > [$inner getDY]} {
+                    lappend inner_vias $inner
+                    break
+                }
+            }
+        }
+    }
+    foreach sbox $inner_vias {
+        odb::dbSBox_destroy $sbox
+    }
+    puts "removed [llength $inner_vias] $net_name vias inside larger M6 to M7 vias"
+}
+
 # NORTH EDGE
 # The project's pin order, west to east: packet ingress, scatter fill, AXI
 # write. Each keeps its neighbour's bit order with byte lane 0 at the west
