@@ -131,9 +131,9 @@ later change to the architecture is reviewed the same way and added here.
        contacts: 0.84% on VDD and 0.70% on VSS in run S11 ("Slice sign-off
        runs"). The top's own share is judged by the ``ir`` check of the
        top, with feed points at the bumps. On the wider M8 and M9 mesh of
-       run T18 the top's own rows stay within 1.55%, and only the node at
-       which the command feeds each slice's whole power exceeds 2% ("Top
-       sign-off run"). Pending as a limit of the command.
+       runs T18 and T19 the top's own rows stay within 1.65%, and only the
+       node at which the command feeds each slice's whole power exceeds 2%
+       ("Top sign-off run"). Pending as a limit of the command.
    * - S1
      - A message cut off at the dispatcher (its queue disabled mid-message, or
        a first beat for another slice's queue while it is open) leaves an AXI

@@ -835,11 +835,11 @@ All eleven bench runs pass on seed 1 on the RTL of commit ca4a70a, with
 seven model-check counterexamples run as directed cases of ``ordering``,
 ``core_reset`` and ``overrun``, and both models pass (model-checking notes).
 The slice passed its whole sign-off run S11 on the present layout. The
-top's whole run T13 failed ``drc``, whose markers all lie over the slices'
-memories where the command leaves them without their pins, and ``ir``, at
-8.70% against the top's 2% share. The present top (T18) has the widest M8
-and M9 straps at half the pitch: its own rows drop at most 1.55%, only the
-node at which the command feeds each slice's power exceeds 2%, and the
+top's whole run T19 gave SIGNOFF OPEN. It fails only on ``ir``, where the
+command feeds each slice's power at one node of the top's grid (4.43%
+there, while the top's own rows stay within 1.65%), and on ``drc``, whose
+3,080 markers all lie over the slices' memories where the command leaves
+them without their pins. Both stand as limits of the command, and the
 project's flat timing passes in both modes (run record "Top sign-off run").
 The top is not signed off.
 
@@ -861,9 +861,10 @@ Risks
   (runs T2 to T6). Runs T10 and T11, with the ``wr_more`` arbiter, missed
   setup at global route by 63 and 67 ps.
 * The top's static drop. On the mesh of T13 its own rows dropped 3.1%;
-  the mesh of T18 brings them to 1.55%, with 0.45 points of margin.
+  the mesh of T18 and T19 brings them to 1.55% on VDD and 1.65% on VSS,
+  with 0.35 points of margin.
 * The AXI output registers. Left to the placer they sit up to 210 um from
   their pins, and their outputs missed the port budget in flat timing by
-  24.9 ps in T13 and pass with at least 23 ps in T18. Holding them in the
+  24.9 ps in T13 and pass with at least 23 ps in T18 and T19. Holding them in the
   north band (trial builds T14 to T16) adds margin, at the cost of
   global-route overflow in the channel below slice row 0.

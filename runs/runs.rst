@@ -299,13 +299,23 @@ detailed router's count. Area is the placed design area with the memories
      - Top sign-off run
    * - T18
      - T13 with 2 um M8 and M9 straps at 10 and 12.5 um pitch
-     - GDS; power and ir judged, whole run out of memory
-     - 0.0 (flow, SS)
+     - sign-off, SIGNOFF FAIL (drc, electrical; ir open)
+     - +66.5 (SS), +224.3 (FF)
      - 0
-     - +10.1 (flow)
+     - +38.3 (SS), +7.4 (FF)
+     - 137
+     - 200
+     - 179,109
+     - Top sign-off run
+   * - T19
+     - T18 with ``test_mode`` buffered in the ECO and the doubled V6 vias removed
+     - sign-off, SIGNOFF OPEN (ir, drc pending)
+     - +69.4 (SS), +224.3 (FF)
+     - 0
+     - +38.3 (SS), +7.4 (FF)
      - 137
      - 0
-     - 179,109
+     - 179,110
      - Top sign-off run
 
 The first synthesis of the slice, which set the slice's outline, is in

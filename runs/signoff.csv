@@ -17,16 +17,16 @@ rxe_slice,wire_length_um,590211
 rxe_top,bench_cycles,25544
 rxe_top,bench_small_latency_cycles,11
 rxe_top,bench_write_beats_per_kcycle,940
-rxe_top,cell_area_um2,10570.8
+rxe_top,cell_area_um2,8439.49
 rxe_top,core_area_um2,224654
 rxe_top,die_area_um2,225694
 rxe_top,excepted_endpoints,352
 rxe_top,exceptions,12
-rxe_top,hold_slack_ns,0.012399
+rxe_top,hold_slack_ns,0.007407
 rxe_top,max_delays_ns,1
 rxe_top,period_ns,1
-rxe_top,power_mw,378.738
-rxe_top,setup_slack_ns,0.018271
+rxe_top,power_mw,375.512
+rxe_top,setup_slack_ns,0.069401
 rxe_top,synth_cells,25708
 rxe_top,timed_endpoints,58111
-rxe_top,wire_length_um,1.35948e+06
+rxe_top,wire_length_um,1.3457e+06

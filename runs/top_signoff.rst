@@ -5,7 +5,9 @@ The top is judged whole on the slice of S11, whose own whole run passed.
 T12 was the first whole run of the top and did not finish. T13 is the top
 built again from a clean build folder on commit 7e2650b, with the design
 area (181,241 um2) and pictures of T12, and its whole run took about 2 h
-10 min on eight cores, most of it in DRC.
+10 min on eight cores, most of it in DRC. T18 widened the top's M8 and M9
+mesh, and T19, which fixes the two misses of T18's whole run, is the top
+that is handed over.
 
 T12: first whole run
 --------------------
@@ -268,22 +270,139 @@ The ten worst setup paths of func at SS now lie inside the slices (+21.1 to
 their registers still stand 210 um from their pins. The region of T14 to
 T16 stays a way to add margin there.
 
-The whole run of T18, started with 14 parallel jobs while CI ran beside
-it, was stopped by the out-of-memory killer after nine minutes (one sign-off
-process at 13 GB). Nine checks had passed by then:
+The first whole run of T18, started with 14 parallel jobs while CI ran
+beside it, was stopped by the out-of-memory killer after nine minutes (one
+sign-off process at 13 GB), with nine checks passed. The second, with eight
+jobs, took 2 h 6 min, peaked at 25 GB and failed on two checks beside the
+open ir rows:
 
 .. code-block:: text
 
-   PASS  size         PASS  structure    PASS  design     PASS  equiv
-   PASS  bench        PASS  rtl          PASS  coverage   PASS  gatesim
-   PASS  lock
-   rc 137
+   FAIL  electrical   11 of 13 items passed, 4630 s
+           fail slew/func/SS: 2 pins over; worst _33807_/A 0.3381 ns (at most 0.32), _33806_/B 0.3379 ns (at most 0.32)
+           fail slew/shift/SS: 2 pins over; worst _33807_/A 0.3381 ns (at most 0.32), _33806_/B 0.3379 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 4633 s
+   OPEN  ir           0 of 2 items passed, 4957 s
+           fail drop/VDD: 4.426 % (at most 2), 31 mV at u_slice_7 (436.32, 42.9) [open: tool: ...]
+           fail drop/VSS: 3.4716 % (at most 2), 24.3 mV at u_slice_1 (436.32, 327.636) [open: tool: ...]
+   FAIL  drc          3 of 5 items passed, 6383 s
+           fail rule/V6.S.1-2-3: 64 of 'Min. spacing between V6 : 45nm' at (325.57, 277.32) in rxe_top, (325.57, 277.12) in rxe_top, ...
+           fail rule/M4.W.3: 3080 of 'M4 vertical width may not be an even integer multiple of its minimum width' ... [open: tool: ...]
+   PASS  clocks       16 of 16 items passed, 7080 s
+   PASS  routing      6 of 6 items passed, 7543 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL rxe_top (not signed off): 26 passed; failed: drc, electrical; open: ir
+
+Both failures are new with T18, and each has one cause:
+
+- electrical. Both pins are loads of ``test_mode``. The port is held by
+  case analysis in both modes, so the port buffers of placement leave it
+  out, and the repairs after placement do not see it. Its wire runs 307 um
+  from the west edge to four gates, two of them at x = 268 um. On the
+  wider mesh its route changed enough to go over the limit (0.332 ns in
+  the flow's own extraction). The top's ECO now repairs the nets of the
+  two test ports, with every other net held by dont_touch, since a repair
+  of all nets would buffer every net into a slice.
+- drc V6.S.1-2-3. Where an M7 strap of the slices' grid crosses a channel
+  between slice rows, it meets the core grid's M6 strap, and both grids put
+  vias on the crossing: the core grid a 3x2 array, the slices' grid a 1x2
+  array on each edge of the strap, 8 nm away. The widened M8 mesh had
+  carried those M7 straps across the channels. The detailed route of T18
+  had in fact ended with 200 markers on V6 for this reason, which the run
+  table had not shown. The floorplan now removes every M6 to M7 via that
+  lies inside a larger one of its net on the same strap (50 on each rail).
+
+M4.W.3 grew from 3,008 markers (T13) to 3,080 in the deck's sampled
+windows, all over the 48 memories:
+
+.. code-block:: text
+
+   check_memory_markers: PASS, all 3080 markers of M4.W.3 lie over the 48 memories of 8 slices
+
+T19: test_mode buffered, doubled vias removed
+---------------------------------------------
+
+T19 is T18 with those two changes, built on commit 9b20593. The floorplan
+removes 100 vias, and the ECO puts a chain of four buffers on
+``test_mode`` (one at the port, three toward the two gates at x = 268 um). The detailed route and the ECO's route end with
+no marker, and setup and hold of the flow are unchanged (0.0 ps WNS, hold
++10.1 ps). In the flow's own extraction the worst slew of the top is now
+0.241 ns, on a clock gate's test enable. The same build was made twice,
+with six and with eight threads, and gave the same routed DEF.
+
+Its whole run, with eight jobs, took 2 h 15 min and gave SIGNOFF OPEN:
+every check passed except the two that stand in the open-items list as
+limits of the command.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 3541 s
+   PASS  slack        36 of 36 items passed, 3546 s
+   OPEN  ir           0 of 2 items passed, 5721 s
+           fail drop/VDD: 4.426 % (at most 2), 31 mV at u_slice_7 (436.32, 42.9) [open: tool: ...]
+           fail drop/VSS: 3.4717 % (at most 2), 24.3 mV at u_slice_1 (436.32, 327.636) [open: tool: ...]
+   OPEN  drc          3 of 4 items passed, 6307 s
+           fail rule/M4.W.3: 3080 of 'M4 vertical width may not be an even integer multiple of its minimum width' ... [open: tool: ...]
+   PASS  clocks       16 of 16 items passed, 7068 s
+   PASS  routing      6 of 6 items passed, 8081 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF OPEN rxe_top (not signed off): 27 passed; open: ir, drc
+
+.. code-block:: text
+
+   check_memory_markers: PASS, all 3080 markers of M4.W.3 lie over the 48 memories of 8 slices
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T13
+     - T18
+     - T19
+   * - Setup slack, func, SS
+     - +18.3 ps
+     - +66.5 ps
+     - +69.4 ps
+   * - Hold slack, FF
+     - +12.4 ps
+     - +7.4 ps
+     - +7.4 ps
+   * - Worst slew against 0.32 ns, SS
+     - within the limit
+     - 0.338 ns
+     - within the limit
+   * - Port register skew, core_clk, SS
+     - 16.5 ps
+     - 19.1 ps
+     - 19.1 ps
+   * - Power, workload at TT
+     - 378.7 mW
+     - 375.5 mW
+     - 375.5 mW
+   * - Drop, VDD and VSS
+     - 8.70%, 6.06%
+     - 4.43%, 3.47%
+     - 4.43%, 3.47%
+   * - DRC beyond stock blocks
+     - 3,008 M4.W.3
+     - 3,080 M4.W.3, 64 V6.S.1-2-3
+     - 3,080 M4.W.3
+   * - Router markers, global route overflow
+     - 0, 170
+     - 0 (200 at the end of detailed route), 137
+     - 0, 137
+
+The project's own checks on T19 all pass: flat timing across the
+hierarchy (func SS setup +21.1 ps, func FF hold +9.6 ps, shift SS setup
++510.9 ps, shift FF setup +759.6 ps), clocks, SLVT share (4.1%),
+floorplan, the withdrawn macro, the scan shift of all 37 chains
+(116,750 flops) and the four-state simulation.
 
 Not judged
 ----------
 
 - The trial builds T14 to T16 had no sign-off run.
-- T18 has no whole run. Its timing, clocks, electrical, routing, DRC and LVS
-  checks were not run; T13's stand for the earlier mesh only.
 - T13 was judged before the bench gained the checks for two slice mutants
   (the ring test after an acceptance and the end of a dropped descriptor).
+- The DRC deck ran on 468 of the die's 2,337 windows in each run, as the
+  command samples them; the other windows were not checked.
