@@ -94,8 +94,8 @@ typical-only timing views are estimates.
   report, while the specification frees it when its message has taken its
   last scatter byte or completed. The bench waits for idle before an entry
   is sent into an exactly full share, which hides the difference.
-- CI takes 25 to 28 minutes on this machine on a clean clone, over its
-  20-minute aim. The mutation tests at both levels take
+- CI takes 25 to 32 minutes on this machine on a clean clone (31 min
+  36 s at commit `52353ec`), over its 20-minute aim. The mutation tests at both levels take
   most of it.
 - The GDS carries the time it was written, so a clean rebuild gives a slice
   GDS with equal layout but a new checksum, and the top's `levels` check
