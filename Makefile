@@ -521,12 +521,16 @@ OWN_CHECKS := check-macro check-floorplan-final check-clocks check-threshold che
 FINAL_SIMS := SCAN_SLICE_NETLIST=$(SLICE)/final/rxe_slice.v SCAN_TOP_NETLIST=$(TOP)/final/rxe_top.v
 
 # SIGNOFF_OPTIONS=--record writes both runs' figures to runs/signoff.csv.
+# SLICE_SIGNOFF_OPTIONS and TOP_SIGNOFF_OPTIONS set one level's options
+# alone, for example --release on a level with nothing pending.
+SLICE_SIGNOFF_OPTIONS ?= $(SIGNOFF_OPTIONS)
+TOP_SIGNOFF_OPTIONS ?= $(SIGNOFF_OPTIONS)
 signoff: platform
 	$(MAKE) final-slice abstract
 	$(MAKE) final-top abstract-top handoff
 	status=0; \
-	signoff run signoff/rxe_slice.toml -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
-	signoff run signoff/rxe_top.toml -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
+	signoff run signoff/rxe_slice.toml -j $(THREADS) $(SLICE_SIGNOFF_OPTIONS) || status=1; \
+	signoff run signoff/rxe_top.toml -j $(THREADS) $(TOP_SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) $(FINAL_SIMS) || status=1; \
 	exit $$status
 
