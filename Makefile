@@ -522,7 +522,13 @@ FINAL_SIMS := SCAN_SLICE_NETLIST=$(SLICE)/final/rxe_slice.v SCAN_TOP_NETLIST=$(T
 
 # SIGNOFF_OPTIONS=--record writes both runs' figures to runs/signoff.csv.
 # SLICE_SIGNOFF_OPTIONS and TOP_SIGNOFF_OPTIONS set one level's options
-# alone, for example --release on a level with nothing pending.
+# alone. (--release compares the figures with the committed record, so it
+# can't be combined with --record and needs a recorded run before it.)
+# The withdrawn-macro check reads every file that exists when it starts, and
+# check-cases writes a bad GDS, so it runs first. The other own checks write
+# to separate files and run side by side, OWN_JOBS at a time; each of the
+# two flat drop runs takes about 10 GB.
+OWN_JOBS ?= 4
 SLICE_SIGNOFF_OPTIONS ?= $(SIGNOFF_OPTIONS)
 TOP_SIGNOFF_OPTIONS ?= $(SIGNOFF_OPTIONS)
 signoff: platform
@@ -531,7 +537,8 @@ signoff: platform
 	status=0; \
 	signoff run signoff/rxe_slice.toml -j $(THREADS) $(SLICE_SIGNOFF_OPTIONS) || status=1; \
 	signoff run signoff/rxe_top.toml -j $(THREADS) $(TOP_SIGNOFF_OPTIONS) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) $(FINAL_SIMS) || status=1; \
+	$(MAKE) check-macro || status=1; \
+	$(MAKE) -k -j $(OWN_JOBS) $(filter-out check-macro,$(OWN_CHECKS)) $(FINAL_SIMS) || status=1; \
 	exit $$status
 
 # CI
