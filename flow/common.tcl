@@ -199,6 +199,64 @@ proc repair_test_nets {args} {
     read_sdc $::env(SDC)
 }
 
+# The buffers and inverters behind scan_en and test_mode, with the nets
+# they drive, walked from the two ports down to the registers and blocks.
+# Returns a list of the nets and a list of the instances.
+proc test_tree {} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    set insts {}
+    set queue {}
+    foreach name {scan_en test_mode} {
+        set bterm [$block findBTerm $name]
+        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+            lappend queue [$bterm getNet]
+        }
+    }
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $nets $net]} {
+            continue
+        }
+        dict set nets $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            lappend insts $inst
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend queue [$out getNet]
+                }
+            }
+        }
+    }
+    return [list [dict keys $nets] [lsort -unique $insts]]
+}
+
+# Under case analysis the test trees carry no timed path, so a timing
+# repair would size their buffers for area alone, blind to their slews:
+# in the closing run C4 it had left a BUFx2 driving 22 scan enables of the
+# top's AXI output registers, 1.01 ns at SS against 0.32. The trees' cells
+# are therefore held while the timing repairs run, and only
+# repair_test_nets sizes them.
+proc hold_test_tree {script} {
+    set insts [lindex [test_tree] 1]
+    foreach inst $insts {
+        $inst setDoNotTouch 1
+    }
+    puts "test tree: [llength $insts] buffers and inverters held"
+    uplevel 1 $script
+    foreach inst $insts {
+        $inst setDoNotTouch 0
+    }
+}
+
 # PADDING
 # One site on each side of every cell, in global and detailed placement,
 # keeps room for pin access where the wide multiplexers of the data path

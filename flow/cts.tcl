@@ -139,9 +139,11 @@ report_worst_slack -min -digits 1 >> $reports/6_summary.txt
 # TIMING REPAIR
 # Hold is repaired at both corners with 10 ps in hand, since a slice's
 # paths read a few ps worse in flat timing than alone.
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin 10
+hold_test_tree {
+    repair_design
+    repair_timing -setup
+    repair_timing -hold -hold_margin 10
+}
 detailed_placement
 check_placement
 

@@ -34,22 +34,75 @@ report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/9_eco_ho
 global_route -start_incremental
 # Sign-off extracts afresh and read slews up to a quarter over this
 # extraction on the first routed slice, so the limits keep a margin here.
-# At the top the repair would also buffer every net into a slice for
-# sharper edges (7,805 buffers and 8,500 routing faults on the first try),
-# so every net but the two test ports' is held by dont_touch there. The
-# test_mode wire, which no port buffer takes while it is under case
-# analysis, ran 307 um unbuffered in T18 and broke the slew limit.
+# At the top the repair would also buffer every net into or over a slice
+# for sharper edges (7,805 buffers and 8,500 routing faults on the first
+# try; 8,025 buffers in 7,500 nets when only the nets into the slices were
+# held), so every net but those of the two test trees is held by
+# dont_touch there. The test_mode wire, which no port buffer takes while it
+# is under case analysis, ran 307 um unbuffered in T18 and broke the slew
+# limit, and in C4 a scan enable branch of the AXI output registers did.
 if {$level eq "rxe_top"} {
-    set held_nets [get_nets -filter "name != test_mode && name != scan_en" *]
-    set_dont_touch $held_nets
+    set tree_nets [dict create]
+    foreach net [lindex [test_tree] 0] {
+        dict set tree_nets $net 1
+    }
+    set held_nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "SIGNAL" && ![dict exists $tree_nets $net]} {
+            lappend held_nets $net
+        }
+    }
+    # The top's own nets whose slew already uses the margin are freed too,
+    # so long as they reach no slice (in C4 three register outputs of the
+    # merge chain read 0.33 ns at sign-off).
+    set block [ord::get_db_block]
+    # A quarter under Liberty's 320 ps, in the libraries' unit of ps.
+    set_max_transition 240 [current_design]
+    set slew_report $out/reports/9_eco_slew_before.txt
+    report_check_types -max_slew -violators > $slew_report
+    set near_nets [dict create]
+    set channel [open $slew_report]
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^(\S+)/(\S+)\s.*VIOLATED} $line -> inst_name pin_name]} {
+            continue
+        }
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set net [[$inst findITerm $pin_name] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set into_slice 0
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq "rxe_slice"} {
+                set into_slice 1
+            }
+        }
+        if {!$into_slice} {
+            dict set near_nets $net 1
+        }
+    }
+    close $channel
+    read_sdc $::env(SDC)
+    set held_nets [lmap net $held_nets {expr {[dict exists $near_nets $net] ? [continue] : $net}}]
+    puts "eco: [llength $held_nets] nets held, [dict size $tree_nets] test tree nets and [dict size $near_nets] nets near the slew limit free"
+    foreach net $held_nets {
+        $net setDoNotTouch 1
+    }
 }
 repair_test_nets -slew_margin 25 -cap_margin 10
 if {$level eq "rxe_top"} {
-    unset_dont_touch $held_nets
+    foreach net $held_nets {
+        $net setDoNotTouch 0
+    }
 }
 set_propagated_clock [all_clocks]
-repair_timing -setup
-repair_timing -hold -hold_margin 10
+hold_test_tree {
+    repair_timing -setup
+    repair_timing -hold -hold_margin 10
+}
 detailed_placement
 check_placement
 global_route -end_incremental

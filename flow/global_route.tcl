@@ -29,11 +29,13 @@ global_route -start_incremental
 # a slice for sharper edges, which no limit asks for, and fills the spine
 # with the buffers. The top keeps the repair of its placement and clock
 # tree, and the ECO on the routed wires mends what extraction finds.
-if {$level ne "rxe_top"} {
-    repair_design
+hold_test_tree {
+    if {$level ne "rxe_top"} {
+        repair_design
+    }
+    repair_timing -setup
+    repair_timing -hold -hold_margin 10
 }
-repair_timing -setup
-repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_congestion_repaired.rpt
 

@@ -36,7 +36,9 @@ file mkdir $reports
 report_checks -path_delay max -group_path_count 50 -fields {fanout cap slew} -digits 1 > $reports/4_setup_before_repair.txt
 report_wns -digits 1 > $reports/4_summary.txt
 report_tns -digits 1 >> $reports/4_summary.txt
-repair_timing -setup
+hold_test_tree {
+    repair_timing -setup
+}
 report_wns -digits 1 >> $reports/4_summary.txt
 report_tns -digits 1 >> $reports/4_summary.txt
 
