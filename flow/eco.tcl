@@ -99,8 +99,24 @@ if {$level eq "rxe_top"} {
     }
 }
 set_propagated_clock [all_clocks]
+# The top's output budgets count from the top's own registers' mean clock
+# arrival. Timed flat, the mean also takes in the slices' registers, which
+# the clock reaches about 90 ps sooner (470.6 ps against 558.9 ps at the AXI
+# output registers in C4), so a host output with less than that in hand at
+# the top missed flat (-10.0 ps at axi_awaddr[8] in C4). The setup repair
+# therefore sees the core clock's outputs with 100 ps more taken, and the
+# constraints are read again after it.
+if {$level eq "rxe_top"} {
+    set core [at_mean_arrival core_clk]
+    set_output_delay {*}$core -max 650 [get_ports -filter "direction == output" axi_*]
+    set_output_delay {*}$core -max 500 [get_ports {pkt_ready fill_ready fill_free_*}]
+}
 hold_test_tree {
     repair_timing -setup
+    if {$level eq "rxe_top"} {
+        read_sdc $::env(SDC)
+        set_propagated_clock [all_clocks]
+    }
     repair_timing -hold -hold_margin 10
 }
 detailed_placement
