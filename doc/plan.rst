@@ -35,42 +35,41 @@ Levels
      - 14,000 (dispatcher, merger, register port)
      - 25,708
      - 11,374
-     - 58,225
+     - 59,486
      - none
    * - slice
      - ``rxe_slice``
      - 8 (``u_slice_0`` to ``u_slice_7``)
      - 28,000
-     - 39,793 at four queues
+     - 39,313 at four queues
      - 13,172
-     - 53,263
+     - 54,411
      - 4 x ``fakeram_256x64``, 2 x ``fakeram7_128x64``
    * - engine
      - all levels
      -
      - 238,000
-     - 344,052
+     - 340,212
      - 116,750
-     - 484,329
+     - 494,774
      - 48
 
-The synthesis figures are those of the sign-off size check on the slice's
-run S11 (commit 7e2650b) and the top's run T19 (commit 9b20593), and the
-placed figures are those of the same runs' placement check on the final
-databases, fill cells and taps aside. The engine's figures are the top's
-plus eight slices'. So the engine has 344,052 synthesized cells against the
-238,000 of the estimate (1.45 times), and 484,329 placed cells and 48
-memories. The placed count adds the clock trees and the buffers and
+The synthesis figures are those of the sign-off size check of both levels
+in the closing run C6 (commit d9211b5), and the placed figures are those of
+the same run's placement check on the final databases, fill cells and taps
+aside. The engine's figures are the top's plus eight slices'. So the engine
+has 340,212 synthesized cells against the 238,000 of the estimate (1.43
+times), and 494,774 placed cells and 48 memories. The placed count adds the clock trees and the buffers and
 inverters of port, setup and hold repair to the synthesized logic.
 
 We kept the function as specified and did not trim it towards the
 estimate. The tables below show where the cells go, as ``make unit-sizes``
-counts them in the synthesized netlists of S11 and T19. Synthesis merges
+counts them in the synthesized netlists of C6. Synthesis merges
 logic across unit boundaries, so a gate counts with the unit of the nearest
 register, clock gate or memory that it feeds. The flop counts are exact, and
 the split of gates between neighbouring units is approximate.
 
-.. list-table:: Slice, four queues (S11)
+.. list-table:: Slice, four queues (C6, the same netlist in C7)
    :header-rows: 1
 
    * - Unit
@@ -79,54 +78,54 @@ the split of gates between neighbouring units is approximate.
      - Flops
    * - ``u_realign``
      - realigner: two rotate stages, residue, scatter output queue
-     - 8,579
+     - 8,482
      - 3,041
    * - ``u_tracker``
      - ordering tracker
-     - 5,090
+     - 4,797
      - 1,144
    * - ``u_writer``
      - write-request stream
-     - 4,927
+     - 4,762
      - 775
    * - ``u_beat_buffer``
      - eight-beat input buffer
-     - 4,352
+     - 4,356
      - 3,755
    * - ``u_inline_ring``
      - inline buffer rings
-     - 3,811
+     - 3,876
      - 1,116
    * - ``u_classify``
      - classifier
-     - 3,739
+     - 3,652
      - 638
    * - ``u_cache``
      - scatter-entry cache with its fill buffer and head prefetch
-     - 3,412
+     - 3,336
      - 1,056
    * - ``u_regs``
      - queue registers and counters
-     - 2,292
+     - 2,290
      - 798
    * - ``u_scatter``
      - scatter engine
-     - 1,915
+     - 1,916
      - 315
    * - ``u_staging``
      - staging read hold and macro wrappers
-     - 1,656
+     - 1,801
      - 523
    * - slice body
      - reset synchronizer, credits, ports
-     - 20
+     - 45
      - 11
    * - total
      -
-     - 39,793
+     - 39,313
      - 13,172
 
-.. list-table:: Top's own logic (T19)
+.. list-table:: Top's own logic (C6, the same netlist in C7)
    :header-rows: 1
 
    * - Unit
@@ -176,13 +175,14 @@ the split of gates between neighbouring units is approximate.
 
 Two units of the slice do not shrink with the queue count. The input
 buffer holds eight 512-bit beats, and the realigner holds two rotated beats,
-the residue and its output queue. Together they have 12,931 of the slice's
-39,793 cells and 6,796 of its 13,172 flops. In the top, the three 512-bit
+the residue and its output queue. Together they have 12,838 of the slice's
+39,313 cells and 6,796 of its 13,172 flops. In the top, the three 512-bit
 paths (the beat broadcast, the merge chain and the AXI output stage) take
 21,455 of its 25,708 cells.
 
 The limits lock the top's own count at 28,000 cells, twice its estimate,
-and every ECO must keep it there. Synthesis gives 25,708 cells in T19,
+and every ECO must keep it there. Synthesis gives 25,708 cells in T19 and
+in C6,
 2,292 below the ceiling. Placement, the clock tree and the ECO script add
 buffers, resize cells and rewrite a few gates on timing paths. Counted in
 the final netlist of T19, the top has 25,693 cells that are neither
@@ -709,7 +709,7 @@ four chains, declared in the slice RTL, and the top adds four ``core_clk``
 chains and one ``cfg_clk`` chain. The top's pins for them are listed in the
 interface specification, Clocks, resets and test. We estimated about 2,250
 flops a slice chain. With 13,172 flops a slice at four queues each chain
-holds 3,293 (S11), 32.9 us a load at the shift clock.
+holds 3,293 (C6), 32.9 us a load at the shift clock.
 
 .. list-table::
    :header-rows: 1
@@ -986,9 +986,11 @@ The RTL of ca4a70a hangs in ``stalls`` once a queue's inline room is full
 while a beat still needs both staging rows, and the classifier was changed
 for that reason. The seven model-check counterexamples run as directed
 cases of ``ordering``, ``core_reset`` and ``overrun``, and both models pass
-(model-checking notes). The closing run C1 (commit f489040, the RTL before
-that change) is recorded in "Closure of both levels": the slice gave
-SIGNOFF PASS, and the top is judged there. The top is not signed off.
+(model-checking notes). The closing run C6 (commit d9211b5, with that
+change) is recorded in "Closure of both levels": the slice gave SIGNOFF
+PASS, and the top SIGNOFF OPEN on the two drop rows of the command alone,
+which stay pending with the own flat drop analysis passing beside them.
+The top is not signed off.
 
 Risks
 -----
