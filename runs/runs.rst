@@ -337,6 +337,86 @@ detailed router's count. Area is the placed design area with the memories
      - 0
      - 179,174
      - Closure of both levels
+   * - C3 slice
+     - C1 slice with the classifier change, built clean on commit e1a1de3
+     - sign-off, SIGNOFF PASS
+     - +25.9 (SS), +140.2 (FF)
+     - 0
+     - +32.8 (SS), +11.0 (FF)
+     - 278
+     - 0
+     - 12,141
+     - Closure of both levels
+   * - C3 top
+     - C1 top on the C3 slice, built clean on commit e1a1de3
+     - cut off by a machine shutdown during sign-off; no result
+     -
+     -
+     -
+     -
+     -
+     -
+     - Closure of both levels
+   * - C4 slice
+     - C3 rebuilt clean on commit 36f1b0d
+     - sign-off, SIGNOFF PASS (C3's figures exactly)
+     - +25.9 (SS), +140.2 (FF)
+     - 0
+     - +32.8 (SS), +11.0 (FF)
+     - 278
+     - 0
+     - 12,141
+     - Closure of both levels
+   * - C4 top
+     - C1 top on the C4 slice, built clean on commit 36f1b0d
+     - sign-off, SIGNOFF FAIL (electrical; ir open); own flat timing -10.0 ps
+     - +39.8 (SS), +249.9 (FF)
+     - 0
+     - +38.0 (SS), +8.5 (FF)
+     - 140
+     - 0
+     - 179,350
+     - Closure of both levels
+   * - C6 slice
+     - C4 slice with the test trees held from the timing repairs, built clean on commit d9211b5
+     - sign-off, SIGNOFF PASS
+     - +29.2 (SS), +268.6 (FF)
+     - 0
+     - +31.1 (SS), +9.7 (FF)
+     - 382
+     - 0
+     - 12,247
+     - Closure of both levels
+   * - C6 top
+     - C4 top with the test trees held and freed in the ECO, and the ECO's setup repair on 100 ps tighter output budgets, built clean on commit d9211b5
+     - sign-off, SIGNOFF OPEN (ir pending); every own check passes
+     - +56.9 (SS), +258.9 (FF)
+     - 0
+     - +38.1 (SS), +9.7 (FF)
+     - 600
+     - 0
+     - 179,091
+     - Closure of both levels
+   * - C7 slice
+     - C6 rebuilt clean on commit df74998 (release 1.0)
+     - sign-off, SIGNOFF PASS (C6's figures exactly); release run PASS
+     - +29.2 (SS), +268.6 (FF)
+     - 0
+     - +31.1 (SS), +9.7 (FF)
+     - 382
+     - 0
+     - 12,247
+     - Closure of both levels
+   * - C7 top
+     - C6 rebuilt clean on commit df74998 (release 1.0)
+     - sign-off, SIGNOFF OPEN (ir pending; C6's figures exactly); release run FAIL on the two ir rows alone
+     - +56.9 (SS), +258.9 (FF)
+     - 0
+     - +38.1 (SS), +9.7 (FF)
+     - 600
+     - 0
+     - 179,091
+     - Closure of both levels
 
 The first synthesis of the slice, which set the slice's outline, is in
 "Slice outline from the first synthesis", and the early sign-off runs of the
