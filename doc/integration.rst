@@ -10,14 +10,15 @@ are specified in the interface specification, and the floorplan, clocking
 and budgets are derived in the plan. These notes give what the chip and the
 neighbouring blocks need from us and owe us.
 
-Figures that depend on a layout name the run that gave them. Most come
-from the slice's S11 (commit 7e2650b, SIGNOFF PASS) and the top's T19
-(commit 9b20593, SIGNOFF OPEN), and the supplies, drop and open items from
-the closing run C1 (commit f489040, slice SIGNOFF PASS, top SIGNOFF OPEN),
-whose outline and pins come from the same floorplan scripts; its clock
-figures were not carried into these tables. Each
-table below gives its run in a column, so a new closing run changes the
-tables and nothing else.
+Figures that depend on a layout name the run that gave them. They come
+from the closing run C6 (``make signoff`` on a clean checkout of commit
+d9211b5: slice SIGNOFF PASS, top SIGNOFF OPEN on ``ir`` alone), whose
+``make handoff`` built the views described here. Each table below gives
+its run in a column, so a new closing run changes the tables and nothing
+else. Release 1.0 is commit df74998, the design and flow of d9211b5 with
+C6's record. Its release run C7, the same command on a clean checkout of
+it, repeated every figure of C6, and its hand-off of the slice has the same
+checksums as C6's (below).
 
 Outline and pins
 ----------------
@@ -32,20 +33,20 @@ Outline and pins
    * - Outline
      - 562.14 x 401.49 um, long edge north
      - 250.56 x 85.05 um
-     - T19, S11
+     - C6
    * - Signal pins
      - 1,377 on M5 on the north edge, 164 on M4 and M6 on the west edge
      - 1,395 on M4 and M6 on the spine-facing (east) edge
-     - T19, S11
+     - C6
    * - Supply pins
      - 45 ``VDD`` and 45 ``VSS`` straps on M9, 2 um wide, running north to
        south
      - 16 ``VDD`` and 16 ``VSS`` straps on M6 along the slice
-     - T19, S11
+     - C6
    * - Obstructions
      - M1 to M9
      - M1 to M6
-     - T19, S11
+     - C6
    * - Routing layers
      - signals M1 to M7, M8 and M9 power only
      - signals M1 to M6
@@ -132,15 +133,15 @@ spine, so the 1,377 of them span about 275 um of the 562 um edge.
    * - Packet ingress
      - 143.388 um
      - 251.244 um
-     - T19
+     - C6
    * - Scatter fill
      - 251.436 um
      - 282.204 um
-     - T19
+     - C6
    * - AXI write
      - 282.396 um
      - 418.764 um
-     - T19
+     - C6
 
 ``make handoff`` writes the pin order for the neighbours as
 ``build/handoff/rxe_top/rxe_top.north_pins.txt``, from the top's abstract
@@ -160,7 +161,7 @@ West edge
 ~~~~~~~~~
 
 The west edge carries 164 pins on M4 and M6, all beside the north band
-(from 371.7 to 400.5 um in T19), where top wires can turn. From the north
+(from 371.7 to 400.5 um in C6), where top wires can turn. From the north
 they are ``core_clk``, ``cfg_clk``, both resets, ``test_mode``,
 ``scan_en``, the register port and the 37 scan inputs and outputs.
 
@@ -215,25 +216,25 @@ top's grid at the slice contacts to 2%.
      - Limit
      - Run
    * - Slice static drop, ideal contacts
-     - ``VDD`` 0.86% (6.0 mV), ``VSS`` 0.71%
+     - ``VDD`` 0.86% (6.0 mV), ``VSS`` 0.71% (5.0 mV)
      - 1%
-     - C1
+     - C6
    * - Whole engine flat, worst cell
-     - ``VDD`` 2.66% (18.6 mV), ``VSS`` 2.29% (16.0 mV)
+     - ``VDD`` 2.66% (18.6 mV), ``VSS`` 2.28% (16.0 mV)
      - 3%
-     - flat drop on C1
+     - C6, own flat drop
    * - Whole engine flat, top's grid at the slice contacts
      - ``VDD`` 1.87% (13.1 mV), ``VSS`` 1.77% (12.4 mV)
      - 2%
-     - flat drop on C1
+     - C6, own flat drop
    * - Top static drop in the sign-off command, at each slice's feed node
-     - ``VDD`` 4.43% (31.0 mV), ``VSS`` 3.47% (24.3 mV)
+     - ``VDD`` 4.43% (31.0 mV), ``VSS`` 3.17% (22.2 mV)
      - 2%
-     - C1 (open item)
+     - C6 (open item)
    * - Power, workload at TT
-     - engine 375.5 mW, one slice 43.25 mW
+     - engine 376.10 mW, one slice 43.29 mW
      -
-     - C1
+     - C6
 
 Clocks
 ------
@@ -262,26 +263,29 @@ outside delays in Port budgets.
      - Skew (SS)
      - Run
    * - ``core_clk``, top
-     - 563.6 ps
-     - 422.1 ps
-     - 342.2 ps
-     - 34.2 ps over all registers, 19.1 ps over the port registers
-     - T19
+     - 542.0 ps
+     - 408.9 ps
+     - 334.0 ps
+     - 54.5 ps over all registers, 13.8 ps over the port registers
+     - C6
    * - ``cfg_clk``, top
-     - 170.9 ps
-     - 133.1 ps
-     - 112.2 ps
-     -
-     - T19
+     - 188.1 ps
+     - 145.1 ps
+     - 121.0 ps
+     - 2.0 ps over the port registers
+     - C6
    * - ``core_clk``, slice on its own
-     - 287.6 ps
-     - 215.0 ps
-     - 174.9 ps
-     - 10.9 ps over the port registers
-     - S11
+     - 299.4 ps
+     - 222.8 ps
+     - 180.4 ps
+     - 19.3 ps over all registers, 9.7 ps over the port registers
+     - C6
 
-At the top the slices' registers lie within 24.5 ps of the top's mean
-arrival at SS and within 4.2 ps at FF (own clock check on T19).
+The top's insertion delay is the sign-off command's mean arrival at the
+top's own registers; the slice's is its own run's. The own clock check
+(``check-clocks``) finds each slice's registers within 9.2 ps of the top's
+mean at SS (the slices' clock pins at 234.7 to 247.1 ps, plus the slice's
+own 298.2 ps) and within 18.8 ps at FF (C6).
 
 Resets
 ------
@@ -354,9 +358,11 @@ Neither level has a combinational path from an input to an output. Every
 functional port of the top is registered next to its pin, except the two
 AXI ready inputs, which drive the load enables of the AW and W output
 registers at the head of the AXI output stage's 5-entry queue. The top
-meets these budgets in T19 with +69.4 ps of setup slack at SS and +7.4 ps
-of hold slack at FF, and timed flat with all eight slices with +21.1 ps
-and +9.6 ps.
+meets every port budget in the sign-off run of C6: the worst output
+setup is +119.6 ps at SS (``axi_wdata[453]``) and the worst output hold
++39.7 ps at FF. Timed flat, with the engine's mean clock arrival over the
+slices' registers too, the host outputs keep +20.5 ps at SS (own flat
+timing, C6).
 
 Scan
 ----
@@ -375,15 +381,15 @@ chain ``k`` of slice ``s``.
    * - 0 to 31 (four in each slice)
      - ``core_clk``
      - 3,293 flops each
-     - S11
+     - C6
    * - 32 to 35 (top)
      - ``core_clk``
-     - 2,820, 2,820, 2,820, 2,819 flops
-     - T19
+     - 2,820, 2,820, 2,820 and 2,819 flops
+     - C6
    * - 36 (top)
      - ``cfg_clk``
      - 95 flops
-     - T19
+     - C6
 
 To shift, the tester holds ``test_mode`` and ``scan_en`` at 1 and both
 resets released at 1, and runs both clocks at 100 MHz. ``test_mode`` takes
@@ -391,7 +397,7 @@ the reset synchronizers out of the reset path, so the resets act directly
 in scan test. A load takes as many cycles as the longest chain, 3,293 cycles
 (32.9 us). The scan pins are timed in the ``shift`` mode with 400 ps outside
 delays. The own scan shift simulation passes a pattern through every chain
-of the final netlists of S11 and T19.
+of the final netlists of C6.
 
 Memories
 --------
@@ -463,8 +469,8 @@ their views into ``build/handoff/``. None of these views is committed.
      - the commit the views were copied from (one for both levels)
 
 The kit gives one extraction corner, so one SPEF serves SS, TT and FF
-alike. The sign-off runs extract 239.38 pF of wire at every corner at the
-top (T19) and 108.92 pF in the slice (S11).
+alike. The sign-off runs extract 250.02 pF of wire at every corner at the
+top and 110.19 pF in the slice (C6).
 
 Before it ends, ``make handoff`` checks the folder as an integrator would,
 and each check first fails on a bad input kept in ``tests/cases/``:
@@ -480,8 +486,8 @@ The top of the release is built on exactly the slice's released views and
 GDS. Its floorplan and clock tree read the slice's LEF and Liberty, its GDS
 merges the slice's GDS, and ``make handoff`` copies those same files into
 ``build/handoff/rxe_slice/``. The sign-off command's ``levels`` check ties
-the two levels. In T19 it passed on the slice's own whole run S11, which
-passed on the same GDS and RTL, and the slice files in T19's inputs are
+the two levels. In C6 it passed on the slice's own whole run of C6, which
+passed on the same GDS and RTL, and the slice files in the top's inputs are
 those of the hand-off.
 
 .. list-table::
@@ -491,14 +497,14 @@ those of the hand-off.
      - SHA-256, first 16 digits
      - Run
    * - ``rxe_slice.gds``
-     - 238ee22338f85450
-     - S11, read by T19
+     - af67408b92bd42bf
+     - C6 and C7
    * - ``rxe_slice.lef``
      - d2ad58be0facc422
-     - S11, read by T19
+     - C6 and C7
    * - ``rxe_slice_SS.lib``
-     - 3ab22fc48cae5ae1
-     - S11, read by T19
+     - 7485c83e09a7d61f
+     - C6 and C7
 
 Neighbouring blocks
 -------------------
@@ -619,16 +625,16 @@ Open items
        transport block, the descriptor fetcher and the host interface block
      - not given
      -
-   * - The release is not cut. The closing run C1 predates the classifier
-       change of commit 2080625 (a hang on a full inline room), so both
-       levels must be built and signed off again on the present RTL.
-     - slice SIGNOFF PASS, top SIGNOFF OPEN on ``ir`` only
-     - C1
+   * - The top is not signed off. Its release run (``signoff run
+       --release``) fails on the two ``ir`` rows below and passes every
+       other check; the slice's release run passes.
+     - top: 28 passed, failed ``ir``; slice: SIGNOFF PASS, 28 passed
+     - C7
    * - Top static drop at the node where the command feeds each slice's
        whole power into the top's grid. The own flat analysis stands in
        for it and passes.
-     - ``VDD`` 4.43%, ``VSS`` 3.47% against 2%
-     - C1
+     - ``VDD`` 4.43% (31.0 mV), ``VSS`` 3.17% (22.2 mV) against 2%
+     - C6
    * - The memories' timing is typical only, so timing through them is an
        estimate at every corner, and chip assembly must place the memories'
        own layouts in the 48 empty cells.
@@ -636,10 +642,10 @@ Open items
      -
    * - One SPEF for every corner, because the kit gives one extraction
        corner.
-     - 239.38 pF of top wire at SS, TT and FF
-     - T19
+     - 250.02 pF of top wire at SS, TT and FF
+     - C6
    * - Both levels are larger than planned (the plan, Levels). The top's own
        count is locked at a ceiling of 28,000.
-     - slice 39,793 cells (plan 28,000), top 25,708 (plan 14,000), engine
-       344,052 synthesized and 484,329 placed (plan 238,000)
-     - S11, T19
+     - slice 39,313 cells (plan 28,000), top 25,708 (plan 14,000), engine
+       340,212 synthesized and 494,774 placed (plan 238,000)
+     - C6
