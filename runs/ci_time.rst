@@ -224,3 +224,21 @@ expect CI to take about as long as the top's part, which took 997 s in the
 sequential run of ``52353ec``, so about 17 minutes with the clone, the
 package step and the platform copy. That figure is an estimate until a run
 on an idle machine confirms it.
+
+Whole CI on an idle machine
+---------------------------
+
+``.ci/run`` ran whole on a clean clone of commit ``cc8af52`` (the design
+and flow of the release commit ``df74998``, with documents changed), with
+an empty HOME and an empty build folder, on a machine that ran nothing
+else. It passed in 9 min 8 s (``/usr/bin/time``: 9:07.53 wall clock; the
+largest single process held 8.8 GB):
+
+.. code-block:: text
+
+   ci-signoff-top     PASS   544 s  build/ci/ci-signoff-top.log
+   ci-signoff-slice   PASS   343 s  build/ci/ci-signoff-slice.log
+   ci-flow            PASS   244 s  build/ci/ci-flow.log
+
+This confirms the estimate of "Not checked" above: the top's sign-off part
+sets the time, and CI is within its 20 minutes.
