@@ -250,11 +250,11 @@ AXI4 write
    * - ``axi_awcache``
      - out
      - 4
-     - Always 4'b0010
+     - ``WRITE_ATTRIBUTES[3:0]`` (4'b0010 after reset)
    * - ``axi_awprot``
      - out
      - 3
-     - Always 3'b000
+     - ``WRITE_ATTRIBUTES[6:4]`` (3'b000 after reset)
    * - ``axi_wvalid``, ``axi_wready``
      - out, in
      - 1, 1
@@ -625,7 +625,7 @@ Registers
 
 Addresses are byte addresses of 32-bit registers. Unlisted bits read 0 and
 are ignored on write. Counters saturate at all ones. Every register resets to
-0 except ``ID`` and ``CONFIG``.
+0 except ``ID``, ``CONFIG`` and ``WRITE_ATTRIBUTES``.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -645,6 +645,12 @@ Top registers
      - ``CONFIG``
      - RO
      - ``[3:0]`` queues per slice, ``[7:4]`` slices minus one
+   * - 0x0008
+     - ``WRITE_ATTRIBUTES``
+     - RW
+     - ``[3:0]`` AWCACHE and ``[6:4]`` AWPROT of every write burst; resets
+       to 0x00000002 (Normal Non-cacheable Non-bufferable, Secure
+       unprivileged data access)
    * - 0x0010
      - ``ENABLE_LO``
      - RW
@@ -673,6 +679,20 @@ Top registers
 
 Writing any value to a counter clears it. Enable bits of absent queues are
 stored and read back, and enable nothing.
+
+The engine loads ``WRITE_ATTRIBUTES`` into its AW output register together
+with the address, so ``axi_awcache`` and ``axi_awprot`` hold still while
+``axi_awvalid`` is high, however long ``axi_awready`` stays low. A write of
+the register meets the write bursts at the edge where ``axi_awvalid`` rises:
+
+- an AW whose ``axi_awvalid`` rises after ``reg_ack`` of the register write
+  has risen carries the new value;
+- an AW whose ``axi_awvalid`` rose before ``reg_req`` of the write rose
+  carries the old value, however long it waits;
+- an AW whose ``axi_awvalid`` rises between the two carries either value.
+
+Release 1.0 has no ``WRITE_ATTRIBUTES`` register. There, 0x0008 is unmapped
+and the two fields are always 4'b0010 and 3'b000.
 
 Queue registers
 ~~~~~~~~~~~~~~~
