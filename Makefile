@@ -548,7 +548,7 @@ TOP_SIGNOFF_OPTIONS ?= $(SIGNOFF_OPTIONS)
 ECO_SIGNOFF_OPTIONS ?= $(SIGNOFF_OPTIONS)
 signoff: platform
 	$(MAKE) final-slice abstract
-	$(MAKE) final-top abstract-top synth-eco final-eco abstract-eco handoff
+	$(MAKE) final-top synth-eco final-eco abstract-eco handoff
 	status=0; \
 	signoff run signoff/rxe_slice.toml -j $(THREADS) $(SLICE_SIGNOFF_OPTIONS) || status=1; \
 	if [ "$(TOP_1_0_SIGNOFF)" = 1 ]; then signoff run signoff/rxe_top.toml -j $(THREADS) $(TOP_SIGNOFF_OPTIONS) || status=1; fi; \

@@ -242,3 +242,97 @@ later change to the architecture is reviewed the same way and added here.
      - Bench run ``workload``, 940 W beats per 1,000 cycles (commit
        ca4a70a). The bench check of sign-off run S9 ("Slice sign-off
        runs").
+
+Release 1.1
+-----------
+
+The change of release 1.1 (the AXI write attributes from a top register,
+made as a functional ECO on the routed top of release 1.0) was reviewed the
+same way before any work on it, against its plan and the released design.
+Findings E1 to E7 are its failing cases, and the plan was fixed for each.
+The runs named in the last column are recorded in "ECO of release 1.1".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan added a thirteenth bench run for the register. The bench
+       already has twelve, the sign-off command's maximum, so its design
+       check fails on the first landing.
+     - high
+     - No run is added. The reset value and read-back go into
+       ``registers``, writes under AW back-pressure into ``stalls``, and the
+       register after each reset alone into ``core_reset`` and
+       ``cfg_reset``.
+     - The ECO configuration's ``design`` and ``bench`` checks in CI and in
+       the release run of 1.1.
+   * - E2
+     - An AW waits from edge t with ``axi_awready`` low, the register write
+       takes effect at t+5 and ``reg_ack`` rises at t+30. Driven straight
+       from the register block, AWPROT changes while AWVALID is high, which
+       AXI forbids. Loaded with the address, the AW taken at t+60 carries
+       the old value, so a rule stated on transfers has no bound. A path
+       from the register block to the north pins would also miss the
+       550 ps output budget.
+     - high
+     - The fields load into the AW output register with the address. The
+       rule is stated at the edge where AWVALID rises: after ``reg_ack``
+       the new value, before ``reg_req`` the old one however long the AW
+       waits, and either value between (interface specification,
+       Registers). The host model holds ``awcache`` and ``awprot`` steady
+       while an AW waits.
+     - Bench run ``stalls``: six writes under AW back-pressure, with an AW
+       held across a write, AWs shown while a write is in flight and AWs
+       shown after it, each case met at least once. A register that
+       drives the fields straight to the port fails this run.
+   * - E3
+     - The reference model lies outside ``rtl/`` and ``tb/`` and both
+       levels compile it. A model that knows the register expects a read of
+       0x0008 to succeed, while the 1.0 RTL answers with ``reg_error``, so
+       the slice's bench fails and with it the ``levels`` tie.
+     - high
+     - The model change is a patch in ``eco/`` too, which only the ECO's
+       design file names. 0x0008 is an address that the 1.0 bench treats
+       as unmapped.
+     - ``rxe_slice`` sign-off in the release run of 1.1, on the unchanged
+       bench and model.
+   * - E4
+     - The ECO configuration copies the allow entry for constant
+       ``axi_awcache`` and ``axi_awprot``. Once registers drive them the
+       names match nothing, and ``structure`` fails.
+     - medium
+     - The ECO configuration drops both names.
+     - The ECO configuration's ``structure`` check.
+   * - E5
+     - The ECO adds seven registers to one chain. The scan shift check
+       compares each chain with the stitching log of release 1.0 and finds
+       the chain seven registers longer.
+     - medium
+     - The ECO stage writes its own chain report in the same form, and the
+       scan shift simulation of the ECO's top reads it.
+     - Scan shift through every chain of the ECO's top, and the bad input
+       case in which the same netlist against the 1.0 log fails on the two
+       longer chains (``sim-cases-eco``).
+   * - E6
+     - ``--release`` allows no open row and compares with a record that has
+       no rows for the ECO configuration, and it cannot be combined with
+       ``--record``.
+     - medium
+     - A recorded run first, then ``--release`` on each level, and the
+       top's result, failing on its two ``ir`` rows, is recorded.
+     - The release runs of 1.1.
+   * - E7
+     - Repair on a net shared with 1.0 drivers may resize or remove them,
+       and legalization then moves their neighbours, which the ``frozen``
+       placement check fails.
+     - medium
+     - Every 1.0 cell is locked in place and held from resizing and
+       removal while the ECO repairs.
+     - The ECO configuration's ``frozen`` check, and its goals of no cell
+       moved or resized.

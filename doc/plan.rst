@@ -385,6 +385,46 @@ Resets):
   (three ``cfg_clk`` cycles) and synchronized into ``cfg_clk``. It ends an
   unacknowledged access with ``reg_error``.
 
+Write attributes (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 drove ``axi_awcache`` and ``axi_awprot`` as constants, which
+marks every write Secure and Non-cacheable. Behind a TrustZone or an
+I/O-coherent interconnect the chip must set them, so release 1.1 adds the
+top register ``WRITE_ATTRIBUTES`` at 0x0008, which 1.0 left unmapped. It
+resets to the constants of 1.0, so software that never writes it sees 1.0's
+behaviour.
+
+The two fields are loaded into the AW output register with the address,
+behind the same clock gate, and never go straight from the register block
+to the pins. AXI forbids a change of AWPROT or AWCACHE while AWVALID is
+high, and the host may hold ``axi_awready`` low without limit, so a value
+taken from the register block directly could change under a waiting AW.
+The register block also sits in the channel west of the spine, about
+300 um from the north pins, which leaves no room in the 550 ps output
+budget. Loaded with the address, the new value reaches the port with the
+next AW after the write, and the rule is stated at the AWVALID edge
+(interface specification, Registers).
+
+Release 1.1 is made as a functional ECO on the routed top of release 1.0,
+so the slice, the floorplan and every 1.0 cell of the top keep their place,
+routing and closure. The change is 65 cells:
+
+* seven attribute registers among the read data registers of ``u_top_regs``,
+  with the address decode, the write strobe, a hold and load gate and a
+  reset gate for each bit;
+* an AND-OR gate for each of the seven low read data bits and an AND gate
+  on the error bit, since 0x0008 is now a known address;
+* seven AW attribute registers beside the output buffers of their ports on
+  the north edge, each with a reset gate and an inverter that drives the
+  port's buffer in place of the tie cell of 1.0.
+
+The new registers are scan flops, stitched as two groups of seven into the
+``core_clk`` chain that passes nearest, which lengthens chains 32 and 35 by
+seven flops each.
+The paths from the attribute registers to the north edge are the longest
+new wires, about 300 um, and repair buffers them.
+
 Latency budget
 --------------
 
