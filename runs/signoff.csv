@@ -30,3 +30,19 @@ rxe_top,setup_slack_ns,0.056867
 rxe_top,synth_cells,25708
 rxe_top,timed_endpoints,58111
 rxe_top,wire_length_um,1.38562e+06
+rxe_top_eco,bench_cycles,25544
+rxe_top_eco,bench_small_latency_cycles,11
+rxe_top_eco,bench_write_beats_per_kcycle,940
+rxe_top_eco,cell_area_um2,8621.93
+rxe_top_eco,core_area_um2,224654
+rxe_top_eco,die_area_um2,225694
+rxe_top_eco,excepted_endpoints,352
+rxe_top_eco,exceptions,12
+rxe_top_eco,hold_slack_ns,0.009697
+rxe_top_eco,max_delays_ns,1
+rxe_top_eco,period_ns,1
+rxe_top_eco,power_mw,376.12
+rxe_top_eco,setup_slack_ns,0.062412
+rxe_top_eco,synth_cells,25803
+rxe_top_eco,timed_endpoints,58181
+rxe_top_eco,wire_length_um,1.38971e+06
