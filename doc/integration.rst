@@ -10,15 +10,22 @@ are specified in the interface specification, and the floorplan, clocking
 and budgets are derived in the plan. These notes give what the chip and the
 neighbouring blocks need from us and owe us.
 
-Figures that depend on a layout name the run that gave them. They come
-from the closing run C6 (``make signoff`` on a clean checkout of commit
-d9211b5: slice SIGNOFF PASS, top SIGNOFF OPEN on ``ir`` alone), whose
-``make handoff`` built the views described here. Each table below gives
-its run in a column, so a new closing run changes the tables and nothing
-else. Release 1.0 is commit df74998, the design and flow of d9211b5 with
-C6's record. Its release run C7, the same command on a clean checkout of
-it, repeated every figure of C6, and its hand-off of the slice has the same
-checksums as C6's (below).
+Release 1.1 is commit 7032371. It adds the top register
+``WRITE_ATTRIBUTES``, whose fields drive ``axi_awcache`` and ``axi_awprot``
+(interface specification, Registers), as a functional ECO on the routed top
+of release 1.0, so the top handed over is the ECO's. Its release run C8
+(``make signoff`` on a clean checkout of 7032371: slice SIGNOFF PASS, the
+ECO's top SIGNOFF OPEN on ``ir`` alone) built the views described here.
+The ECO keeps the placement, pins, pin order and outline of every 1.0 cell
+of the top (the sign-off ``frozen`` check), and the slice is the slice of
+release 1.0 to the last bit.
+
+Figures that depend on a layout name the run that gave them. Most come from
+the closing run C6 of release 1.0 (commit d9211b5), whose release run C7
+(commit df74998) repeated every one of them. The ECO changes none of them
+but those that name C8, which C8 measured on the ECO's top. Each table
+below gives its run in a column, so a new closing run changes the tables
+and nothing else.
 
 Outline and pins
 ----------------
@@ -204,7 +211,7 @@ contacts, the same in both columns), so the drop along its M6 straps counts
 in its own share. Every memory draws its Liberty power plus 3 mW, as the
 sign-off command takes it. The sign-off command feeds each slice's whole
 power at one node of the top's grid, so the own flat analysis
-(``check-flat-drop``) solves the whole engine at once, with every slice's
+(``check-flat-drop``, and ``check-flat-drop-eco`` on the ECO's top) solves the whole engine at once, with every slice's
 cells and supply wires in place, and holds the worst cell to 3% and the
 top's grid at the slice contacts to 2%.
 
@@ -222,19 +229,19 @@ top's grid at the slice contacts to 2%.
    * - Whole engine flat, worst cell
      - ``VDD`` 2.66% (18.6 mV), ``VSS`` 2.28% (16.0 mV)
      - 3%
-     - C6, own flat drop
+     - C8, own flat drop of the ECO's top
    * - Whole engine flat, top's grid at the slice contacts
      - ``VDD`` 1.87% (13.1 mV), ``VSS`` 1.77% (12.4 mV)
      - 2%
-     - C6, own flat drop
+     - C8, own flat drop of the ECO's top
    * - Top static drop in the sign-off command, at each slice's feed node
      - ``VDD`` 4.43% (31.0 mV), ``VSS`` 3.17% (22.2 mV)
      - 2%
-     - C6 (open item)
+     - C8 (open item)
    * - Power, workload at TT
-     - engine 376.10 mW, one slice 43.29 mW
+     - engine 376.12 mW, one slice 43.29 mW
      -
-     - C6
+     - C8
 
 Clocks
 ------
@@ -358,11 +365,13 @@ Neither level has a combinational path from an input to an output. Every
 functional port of the top is registered next to its pin, except the two
 AXI ready inputs, which drive the load enables of the AW and W output
 registers at the head of the AXI output stage's 5-entry queue. The top
-meets every port budget in the sign-off run of C6: the worst output
-setup is +119.6 ps at SS (``axi_wdata[453]``) and the worst output hold
+meets every port budget in the sign-off run of C8: the worst output
+setup is +114.2 ps at SS (``axi_wdata[453]``) and the worst output hold
 +39.7 ps at FF. Timed flat, with the engine's mean clock arrival over the
 slices' registers too, the host outputs keep +20.5 ps at SS (own flat
-timing, C6).
+timing, C8). The new AW registers drive ``axi_awcache`` and ``axi_awprot``
+through the port buffers of 1.0, with +139.6 ps of setup at SS and
++29.7 ps of hold at FF on the ECO's own extraction (E1 and C8).
 
 Scan
 ----
@@ -384,8 +393,9 @@ chain ``k`` of slice ``s``.
      - C6
    * - 32 to 35 (top)
      - ``core_clk``
-     - 2,820, 2,820, 2,820 and 2,819 flops
-     - C6
+     - 2,827, 2,820, 2,820 and 2,826 flops (the ECO's 14 registers in
+       chains 32 and 35)
+     - C8
    * - 36 (top)
      - ``cfg_clk``
      - 95 flops
@@ -397,7 +407,7 @@ the reset synchronizers out of the reset path, so the resets act directly
 in scan test. A load takes as many cycles as the longest chain, 3,293 cycles
 (32.9 us). The scan pins are timed in the ``shift`` mode with 400 ps outside
 delays. The own scan shift simulation passes a pattern through every chain
-of the final netlists of C6.
+of the final netlists of C8, with the chain report that the ECO writes.
 
 Memories
 --------
@@ -469,8 +479,8 @@ their views into ``build/handoff/``. None of these views is committed.
      - the commit the views were copied from (one for both levels)
 
 The kit gives one extraction corner, so one SPEF serves SS, TT and FF
-alike. The sign-off runs extract 250.02 pF of wire at every corner at the
-top and 110.19 pF in the slice (C6).
+alike. The sign-off runs extract 250.96 pF of wire at every corner at the
+ECO's top and 110.19 pF in the slice (C8; 250.02 pF at the 1.0 top in C6).
 
 Before it ends, ``make handoff`` checks the folder as an integrator would,
 and each check first fails on a bad input kept in ``tests/cases/``:
@@ -486,9 +496,9 @@ The top of the release is built on exactly the slice's released views and
 GDS. Its floorplan and clock tree read the slice's LEF and Liberty, its GDS
 merges the slice's GDS, and ``make handoff`` copies those same files into
 ``build/handoff/rxe_slice/``. The sign-off command's ``levels`` check ties
-the two levels. In C6 it passed on the slice's own whole run of C6, which
-passed on the same GDS and RTL, and the slice files in the top's inputs are
-those of the hand-off.
+the two levels. In C8 it passed for the ECO's top on the slice's own whole
+run of C8, which passed on the same GDS and RTL, and the slice files in the
+top's inputs are those of the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -498,13 +508,13 @@ those of the hand-off.
      - Run
    * - ``rxe_slice.gds``
      - af67408b92bd42bf
-     - C6 and C7
+     - C6, C7 and C8
    * - ``rxe_slice.lef``
      - d2ad58be0facc422
-     - C6 and C7
+     - C6, C7 and C8
    * - ``rxe_slice_SS.lib``
      - 7485c83e09a7d61f
-     - C6 and C7
+     - C6, C7 and C8
 
 Neighbouring blocks
 -------------------
@@ -625,16 +635,17 @@ Open items
        transport block, the descriptor fetcher and the host interface block
      - not given
      -
-   * - The top is not signed off. Its release run (``signoff run
-       --release``) fails on the two ``ir`` rows below and passes every
-       other check; the slice's release run passes.
-     - top: 28 passed, failed ``ir``; slice: SIGNOFF PASS, 28 passed
-     - C7
+   * - The top is not signed off. The release run of the ECO's top
+       (``signoff run --release``) fails on the two ``ir`` rows below and
+       passes every other check; the slice's release run passes. Release
+       1.0's top failed its release run on the same two rows (C7).
+     - see "ECO of release 1.1", Release runs
+     - C8
    * - Top static drop at the node where the command feeds each slice's
        whole power into the top's grid. The own flat analysis stands in
        for it and passes.
      - ``VDD`` 4.43% (31.0 mV), ``VSS`` 3.17% (22.2 mV) against 2%
-     - C6
+     - C8
    * - The memories' timing is typical only, so timing through them is an
        estimate at every corner, and chip assembly must place the memories'
        own layouts in the 48 empty cells.
@@ -642,10 +653,10 @@ Open items
      -
    * - One SPEF for every corner, because the kit gives one extraction
        corner.
-     - 250.02 pF of top wire at SS, TT and FF
-     - C6
+     - 250.96 pF of top wire at SS, TT and FF
+     - C8
    * - Both levels are larger than planned (the plan, Levels). The top's own
        count is locked at a ceiling of 28,000.
-     - slice 39,313 cells (plan 28,000), top 25,708 (plan 14,000), engine
-       340,212 synthesized and 494,774 placed (plan 238,000)
-     - C6
+     - slice 39,313 cells (plan 28,000), top 25,803 (plan 14,000), engine
+       340,250 synthesized and 494,868 placed (plan 238,000)
+     - C8

@@ -242,3 +242,24 @@ largest single process held 8.8 GB):
 
 This confirms the estimate of "Not checked" above: the top's sign-off part
 sets the time, and CI is within its 20 minutes.
+
+CI with the ECO's configuration
+-------------------------------
+
+Release 1.1 adds a fourth part, the ECO configuration's lock, design, bench,
+coverage and mutants on the patched copy, and the ECO's early sign-off in
+the flow part. The two tops' parts take 5 threads each, the slice's 2 and
+the flow's 3. ``.ci/run`` ran whole on a clean clone of commit ``106e35f``
+with an empty HOME and an empty build folder, while a sign-off run in parts
+of the ECO's top used about two more cores on the same machine. It passed in
+12 min 12 s (``/usr/bin/time``: 12:11.68 wall clock):
+
+.. code-block:: text
+
+   ci-flow            PASS   397 s  build/ci/ci-flow.log
+   ci-signoff-eco     PASS   726 s  build/ci/ci-signoff-eco.log
+   ci-signoff-slice   PASS   567 s  build/ci/ci-signoff-slice.log
+   ci-signoff-top     PASS   729 s  build/ci/ci-signoff-top.log
+
+The two tops' parts set the time, and CI stays within its 20 minutes. The
+run was not repeated on an idle machine.

@@ -417,6 +417,36 @@ detailed router's count. Area is the placed design area with the memories
      - 0
      - 179,091
      - Closure of both levels
+   * - E1 top ECO
+     - release 1.1 ECO on the 1.0 top rebuilt by C7 (development build)
+     - ECO stage, fill, GDS; sign-off in parts: frozen, structure, equiv, rtl, size, crossings, bench, gatesim, power pass, ir fails on the two rows of 1.0
+     - +54.2 (SS, flow)
+     - 0
+     - +11.1 (FF, flow)
+     - 600 (1.0 start)
+     - 0
+     - 179,103
+     - ECO of release 1.1
+   * - C8 slice
+     - release 1.1, clean checkout of commit 7032371
+     - sign-off, SIGNOFF PASS (C6's figures exactly); release run below
+     - +29.2 (SS), +268.6 (FF)
+     - 0
+     - +31.1 (SS), +9.7 (FF)
+     - 382
+     - 0
+     - 12,247
+     - ECO of release 1.1
+   * - C8 top ECO
+     - release 1.1, clean checkout of commit 7032371
+     - sign-off, SIGNOFF OPEN (ir pending); release run below
+     - +62.4 (SS), +206.1 (FF)
+     - 0
+     - +38.1 (SS), +9.7 (FF)
+     - 600 (1.0 start)
+     - 0
+     - 179,103
+     - ECO of release 1.1
 
 The first synthesis of the slice, which set the slice's outline, is in
 "Slice outline from the first synthesis", and the early sign-off runs of the
