@@ -16,6 +16,9 @@ Release 1.1 is commit 7032371. It adds the top register
 of release 1.0, so the top handed over is the ECO's. Its release run C8
 (``make signoff`` on a clean checkout of 7032371: slice SIGNOFF PASS, the
 ECO's top SIGNOFF OPEN on ``ir`` alone) built the views described here.
+The release runs C9 rebuilt them with the same checksums; there the slice's
+``signoff run --release`` passed and the ECO top's failed on the two ``ir``
+rows alone.
 The ECO keeps the placement, pins, pin order and outline of every 1.0 cell
 of the top (the sign-off ``frozen`` check), and the slice is the slice of
 release 1.0 to the last bit.
@@ -640,7 +643,7 @@ Open items
        passes every other check; the slice's release run passes. Release
        1.0's top failed its release run on the same two rows (C7).
      - see "ECO of release 1.1", Release runs
-     - C8
+     - C9
    * - Top static drop at the node where the command feeds each slice's
        whole power into the top's grid. The own flat analysis stands in
        for it and passes.

@@ -263,3 +263,18 @@ of the ECO's top used about two more cores on the same machine. It passed in
 
 The two tops' parts set the time, and CI stays within its 20 minutes. The
 run was not repeated on an idle machine.
+
+``.ci/run`` ran again on a clean clone of commit ``90420a1`` with an empty
+HOME and an empty build folder, at lowered priority (``nice -n 10``) while
+C9's layout build used 8 threads for its first 8 minutes. It passed in
+14 min 32 s (872 s, from the shell's clock):
+
+.. code-block:: text
+
+   ci-signoff-top     PASS   868 s  build/ci/ci-signoff-top.log
+   ci-signoff-eco     PASS   864 s  build/ci/ci-signoff-eco.log
+   ci-signoff-slice   PASS   715 s  build/ci/ci-signoff-slice.log
+   ci-flow            PASS   486 s  build/ci/ci-flow.log
+
+It stays within the 20 minutes beside that load; the 12 min 12 s above
+remain the figure of record.

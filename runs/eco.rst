@@ -279,3 +279,72 @@ was ``u_axi_write.g_entry[3].lanes_q[106]`` at 582.5 ps, in C8
 The four-state run passed on the patched RTL, on its synthesized netlist
 and on the ECO's layout with the slice's. ``sim-cases-eco`` and
 ``check-flat-drop-case-eco`` failed on their bad inputs as they must.
+
+Release runs
+------------
+
+C8's own clone was lost before its release runs had ended, so C9 rebuilt
+every level from a clean checkout of commit ``90420a1`` (later than
+``7032371`` by documents and the record alone), with ``make final-slice
+abstract`` and ``make final-top synth-eco final-eco abstract-eco handoff``
+at 8 threads, in 8 minutes. Every hand-off file of the slice and the ECO's
+GDS came out with C8's checksums (slice GDS af67408b92bd42bf, LEF
+d2ad58be0facc422, SS Liberty 7485c83e09a7d61f; ECO top GDS
+b175e635103c8377). ``signoff run --release`` then ran on each level, one
+after the other. A release run holds every check to the release bars,
+compares the figures with the committed record of C8, and allows no
+pending row.
+
+.. code-block:: text
+
+   signoff run signoff/rxe_slice.toml --release -j 8              05:17 to 05:41
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rxe_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/rxe_top_eco.toml --release -j 8 --out ...  06:02 to 07:17
+   FAIL  ir           0 of 2 items passed, 3357 s
+           fail drop/VDD: 4.4281 % (at most 2), 31 mV at u_slice_7 (436.32, 42.9) [open: tool: ...]
+           fail drop/VSS: 3.1743 % (at most 2), 22.2 mV at u_slice_0 (125.82, 327.636) [open: tool: ...]
+   PASS  frozen       5 of 5 items passed, 299 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL rxe_top_eco (not signed off): 29 passed; failed: ir; not applicable: lock, antenna, rebuilt, faults
+
+The slice is released. The ECO's top fails its release run on the two
+``ir`` rows alone, as a release run must while any row is open: every other
+check passes under the release bars and its figures equal the record
+(setup +62.4 ps, hold +9.7 ps, 376.12 mW). The two rows are
+``rxe_top_eco:ir:drop/VDD`` and ``rxe_top_eco:ir:drop/VSS`` in
+``signoff/pending``, with the own flat drop of C8 passing beside them.
+``lock`` is not applicable in a clone outside this checkout's folder;
+``signoff lock`` on this checkout passes (43 locked files unchanged).
+
+The slice's run went to its default folder, ``build/signoff/rxe_slice``.
+A first try with its own ``--out`` folder was stopped after 19 minutes: the
+top's run reads each slice's power and verdict from that default folder.
+
+The ``ir`` rows tried again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command was at version 1.6d for C9. Its ``ir`` check ran
+again on the ECO's top and on the 1.0 top (``--only power,ir``, own
+``--out`` folders) with the slice's run in place:
+
+.. code-block:: text
+
+   rxe_top_eco: note: each rxe_slice counts with the 43.29 mW of its own run
+   rxe_top_eco: fail drop/VDD: 4.4281 % (at most 2), 31 mV at u_slice_7 (436.32, 42.9)
+   rxe_top_eco: fail drop/VSS: 3.1743 % (at most 2), 22.2 mV at u_slice_0 (125.82, 327.636)
+   rxe_top:     fail drop/VDD: 4.4281 % (at most 2), 31 mV at u_slice_7 (436.32, 42.9)
+   rxe_top:     fail drop/VSS: 3.1743 % (at most 2), 22.2 mV at u_slice_0 (125.82, 327.636)
+
+The command still feeds each slice's whole power at one node, so the four
+rows stand with the same figures. A first try, before the slice's run
+existed under ``build/signoff``, counted the slices at no power at all
+(``note: the power of rxe_slice is only what Liberty and power.macro_mw
+state``: 29.84 mW for the engine) and passed at 0.80% (VDD) and 0.79%
+(VSS), with a note that nothing failed under the pending rows. That figure
+is the top's own cells alone, not a mended fault, and it is not used: a
+top run of this command is only meaningful after the slice's whole run in
+its default folder, which ``make signoff`` keeps by running the slice first.

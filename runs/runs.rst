@@ -429,7 +429,7 @@ detailed router's count. Area is the placed design area with the memories
      - ECO of release 1.1
    * - C8 slice
      - release 1.1, clean checkout of commit 7032371
-     - sign-off, SIGNOFF PASS (C6's figures exactly); release run below
+     - sign-off, SIGNOFF PASS (C6's figures exactly); release run PASS in C9
      - +29.2 (SS), +268.6 (FF)
      - 0
      - +31.1 (SS), +9.7 (FF)
@@ -439,10 +439,30 @@ detailed router's count. Area is the placed design area with the memories
      - ECO of release 1.1
    * - C8 top ECO
      - release 1.1, clean checkout of commit 7032371
-     - sign-off, SIGNOFF OPEN (ir pending); release run below
+     - sign-off, SIGNOFF OPEN (ir pending); release run FAIL on the two ir rows alone in C9
      - +62.4 (SS), +206.1 (FF)
      - 0
      - +38.1 (SS), +9.7 (FF)
+     - 600 (1.0 start)
+     - 0
+     - 179,103
+     - ECO of release 1.1
+   * - C9 slice
+     - C8 rebuilt on a clean checkout of commit 90420a1 (build inputs of 7032371), same GDS, LEF and Liberty
+     - release run (``--release``), SIGNOFF PASS, figures equal to the record
+     - +29.2 (SS), +268.6 (FF)
+     - 0
+     - +31.1 (SS), +9.7 (FF)
+     - 382
+     - 0
+     - 12,247
+     - ECO of release 1.1
+   * - C9 top ECO
+     - C8 rebuilt on a clean checkout of commit 90420a1 (build inputs of 7032371), same GDS
+     - release run (``--release``), SIGNOFF FAIL on the two ir rows alone, figures equal to the record
+     - +62.4 (SS)
+     - 0
+     - +9.7 (FF)
      - 600 (1.0 start)
      - 0
      - 179,103

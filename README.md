@@ -35,9 +35,13 @@ passes but `ir`, whose two rows stand in `signoff/pending` as limits of the
 sign-off command, which feeds each slice's whole power into the top's grid at
 one node. The project's own flat drop analysis of the whole engine stands in
 for them and meets the 3% per rail and the top's 2% at the slice contacts.
-**The top is therefore not signed off**, and `signoff run --release` fails on
-it for those two rows. `make signoff` rebuilds the 1.0 top as the ECO's
-start but does not sign it off (`TOP_1_0_SIGNOFF=1` adds that run).
+**The top is therefore not signed off.** The release runs C9, on every level
+rebuilt from a clean checkout of `90420a1` with C8's checksums, gave SIGNOFF
+PASS for the slice and SIGNOFF FAIL for the ECO's top on those two rows
+alone, with every other check passing and every figure equal to C8's
+record (`runs/eco.rst`, Release runs). `make signoff` rebuilds the 1.0 top
+as the ECO's start but does not sign it off (`TOP_1_0_SIGNOFF=1` adds that
+run).
 
 Release 1.0 is commit `df74998` and stays buildable: `git checkout df74998`
 and `make signoff` rebuild and judge it as its release run C7 did. At the
@@ -77,7 +81,7 @@ Figures that rest on the memories' typical-only timing views are estimates.
 | Scan chains | every flop, one clock domain a chain | slice 4 chains, 13,172 flops; top 37 chains, 116,764 flops with the slices' | C8, own scan shift simulation of the ECO top |
 | Coverage | 90% of lines and branches | ECO top: lines 99.59%, branches 98.86%; slice: 100%, 99.03% | C8 sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | ECO top 30 of 30, 20 of 20; slice 29 of 30, 20 of 20 | C8 sign-off mutants |
-| CI time | 20 minutes | 12 min 12 s for `.ci/run` on a clean clone, beside a sign-off run | CI `106e35f` (`runs/ci_time.rst`) |
+| CI time | 20 minutes | 12 min 12 s for `.ci/run` on a clean clone, beside a sign-off run; 14 min 32 s at lowered priority beside a layout build | CI `106e35f`; CI `90420a1` (`runs/ci_time.rst`) |
 
 ### The ECO of release 1.1
 
@@ -127,11 +131,17 @@ Figures that rest on the memories' typical-only timing views are estimates.
 ## Open items
 
 - The top is not signed off: `signoff run --release` fails on the ECO's top
-  for the two `ir` rows below (C8). The slice's release run passes.
+  for the two `ir` rows below (C9). The slice's release run passes (C9).
 - Top IR drop in the sign-off command: only the node at which the command
   feeds each slice's whole 43.3 mW exceeds the top's 2% (VDD 4.43% at
   `u_slice_7`, VSS 3.17% at `u_slice_0`, C8, as for 1.0). The flat analysis
-  stands in for it and passes.
+  stands in for it and passes. The rows were tried again with the command's
+  version 1.6d in C9, on the ECO's top and on the 1.0 top, with the same
+  figures.
+- A top run of the sign-off command that finds no run of the slice in the
+  slice's default folder counts the slices at no power, with only a note,
+  and its `ir` then passes (0.80% in a try of C9). `make signoff` runs the
+  slice first into that folder; a top run by hand needs the same order.
 - The flat analysis takes the bumps as ideal points and the memories as
   loads spread over their supply pins. At the slice contacts it leaves
   0.13 points (VDD) and 0.23 points (VSS) to the 2%.
