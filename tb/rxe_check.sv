@@ -43,6 +43,10 @@ package rxe_check;
     longint unsigned due;
     bit [1:0] response;
     bit stray;                        // a response with no write behind it
+    bit [3:0] cache;
+    bit [2:0] protection;
+    int attributes_epoch;             // attribute writes acknowledged before it was shown
+    bit attributes_either;            // shown while an attribute write was in flight
   endclass
 
   // WRITE CHECKER
@@ -55,12 +59,33 @@ package rxe_check;
     int latency_count;
     string latency_log[$];
 
+    // WRITE_ATTRIBUTES at the last core edge, at which the AW shown now was loaded
+    bit [6:0] attributes_old;
+    bit [6:0] attributes_new;
+    bit attributes_either;
+    int attributes_epoch;
+    int attributes_last_epoch;
+
+    // cases of the attribute rule met
+    int shown_after_write;            // first AW shown after a write's reg_ack
+    int shown_during_write;           // shown between a write's reg_req and reg_ack
+    int shown_during_new;             // of those, with the new value
+    int waited_across_write;          // shown before a write's reg_req, taken after its reg_ack
+
     function new();
       clear();
     endfunction
 
     function void clear();
       foreach (completions_acked[q]) completions_acked[q] = 0;
+      attributes_last_epoch = 0;
+    endfunction
+
+    function void attributes_edge();
+      attributes_old = model.attributes_committed;
+      attributes_new = model.attributes_requested;
+      attributes_either = model.attributes_changing;
+      attributes_epoch = model.attributes_writes;
     endfunction
 
     // A new AW was presented.
@@ -77,9 +102,24 @@ package rxe_check;
       last_activity = cycle;
       writes++;
 
-      if (size != 3'd6 || burst != 2'd1 || cache != 4'b0010 || protection != 3'b000)
-        fail($sformatf("AW 0x%0h: awsize %0d awburst %0d awcache 0x%0h awprot %0d", address, size, burst, cache,
-                       protection));
+      if (size != 3'd6 || burst != 2'd1)
+        fail($sformatf("AW 0x%0h: awsize %0d awburst %0d", address, size, burst));
+
+      item.cache = cache;
+      item.protection = protection;
+      item.attributes_epoch = attributes_epoch;
+      item.attributes_either = attributes_either;
+      if ({protection, cache} != attributes_old && !(attributes_either && {protection, cache} == attributes_new))
+        fail($sformatf("AW 0x%0h: awcache 0x%0h awprot %0d, expected WRITE_ATTRIBUTES 0x%02h%s", address, cache,
+                       protection, attributes_old,
+                       attributes_either ? $sformatf(" or 0x%02h of the write in flight", attributes_new) : ""));
+      if (attributes_either) begin
+        shown_during_write++;
+        if ({protection, cache} == attributes_new && attributes_new != attributes_old) shown_during_new++;
+      end else if (attributes_epoch != attributes_last_epoch) begin
+        shown_after_write++;
+      end
+      attributes_last_epoch = attributes_epoch;
       if (length > 7) fail($sformatf("AW 0x%0h: awlen %0d above 7", address, length));
       last_byte = {address[63:6], 6'd0} + 64 * item.beats - 1;
       if ((address >> 12) != (last_byte >> 12))
@@ -129,6 +169,11 @@ package rxe_check;
       if (item.kind != LINE_COMPLETION && item.owner.first_write_cycle == 0)
         item.owner.first_write_cycle = cycle;
       return item;
+    endfunction
+
+    // The host took an AW.
+    function void address_taken(rxe_burst item);
+      if (!item.attributes_either && item.attributes_epoch != model.attributes_writes) waited_across_write++;
     endfunction
 
     // A W beat matched to its burst.

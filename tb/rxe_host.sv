@@ -155,15 +155,19 @@ module rxe_host (
         if (!axi_awvalid)
           fail($sformatf("awvalid dropped before AW 0x%0h was taken", presented_aw.address));
         else if (axi_awaddr != presented_aw.address || axi_awlen != 8'(presented_aw.beats - 1)
-                 || axi_awid != presented_aw.id)
-          fail($sformatf("AW changed while waiting: 0x%0h awlen %0d id 0x%0h, was 0x%0h", axi_awaddr, axi_awlen,
-                         axi_awid, presented_aw.address));
+                 || axi_awid != presented_aw.id || axi_awcache != presented_aw.cache
+                 || axi_awprot != presented_aw.protection)
+          fail({$sformatf("AW changed while waiting: 0x%0h awlen %0d id 0x%0h awcache 0x%0h awprot %0d,", axi_awaddr,
+                          axi_awlen, axi_awid, axi_awcache, axi_awprot),
+                $sformatf(" was 0x%0h awcache 0x%0h awprot %0d", presented_aw.address, presented_aw.cache,
+                          presented_aw.protection)});
       end else if (axi_awvalid) begin
         presented_aw = board.address_shown(axi_awaddr, axi_awlen, axi_awsize, axi_awburst, axi_awcache, axi_awprot,
                                      axi_awid, aw_count);
         aw_count++;
       end
       if (axi_awvalid && axi_awready) begin
+        board.address_taken(presented_aw);
         address_queue.push_back(presented_aw);
         presented_aw = null;
       end
@@ -194,6 +198,7 @@ module rxe_host (
       end
       match_beats();
     end
+    board.attributes_edge();
   end
 
   // READY POLICY

@@ -22,6 +22,7 @@ module rxe_register (
   bit acknowledged = 0;               // the request now raised was acknowledged
   bit [31:0] held_rdata = 0;
   bit held_error = 0;
+  bit attributes_access = 0;          // the request now raised writes WRITE_ATTRIBUTES
 
   initial begin
     reg_req = 0;
@@ -51,11 +52,14 @@ module rxe_register (
 
     // HANDSHAKE PHASES
     task raise(bit write, bit [15:0] address, bit [31:0] data);
+      int queue, slice;
       @(posedge cfg_clk);
       reg_req <= 1;
       reg_write <= write;
       reg_addr <= address;
       reg_wdata <= write ? data : 32'($urandom);
+      attributes_access = write && model.decode(address, queue, slice) == REG_WRITE_ATTRIBUTES;
+      if (attributes_access) model.attributes_request(data);
     endtask
 
     task wait_ack(output bit [31:0] rdata, output bit error);
@@ -116,6 +120,16 @@ module rxe_register (
   endclass
 
   rxe_requester port = new();
+
+  // ATTRIBUTE WRITE ACKNOWLEDGE
+  // Taken at the edge of reg_ack itself, not at the next cfg_clk edge, because the
+  // AW attribute rule is stated against the time at which reg_ack rises.
+  always @(posedge reg_ack) begin
+    if (attributes_access) begin
+      attributes_access = 0;
+      model.attributes_acknowledge(reg_error);
+    end
+  end
 
   // HANDSHAKE MONITOR
   always @(posedge cfg_clk) begin

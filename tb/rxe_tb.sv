@@ -184,6 +184,7 @@ module rxe_tb;
   // REGISTER ADDRESSES
   localparam bit [15:0] ID = 16'h0000;
   localparam bit [15:0] CONFIG = 16'h0004;
+  localparam bit [15:0] WRITE_ATTRIBUTES = 16'h0008;
   localparam bit [15:0] ENABLE_LO = 16'h0010;
   localparam bit [15:0] ENABLE_HI = 16'h0014;
   localparam bit [15:0] DROPPED_MESSAGES = 16'h0020;
@@ -283,11 +284,11 @@ module rxe_tb;
     end
     if (core_checks && core_low_edges >= 4 && (!core_rst_n || core_high_edges <= 3)) begin
       if (pkt_ready !== 1'b0 || fill_ready !== 1'b0 || axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0
-          || axi_bready !== 1'b0 || fill_free_valid !== 1'b0)
+          || axi_bready !== 1'b0 || fill_free_valid !== 1'b0 || {axi_awprot, axi_awcache} !== ATTRIBUTES_RESET)
         fail({$sformatf("in core reset (edge %0d of reset, %0d after): pkt_ready %b fill_ready %b",
                         core_low_edges, core_high_edges, pkt_ready, fill_ready),
-              $sformatf(" awvalid %b wvalid %b bready %b fill_free_valid %b", axi_awvalid, axi_wvalid, axi_bready,
-                        fill_free_valid)});
+              $sformatf(" awvalid %b wvalid %b bready %b fill_free_valid %b awcache %b awprot %b", axi_awvalid,
+                        axi_wvalid, axi_bready, fill_free_valid, axi_awcache, axi_awprot)});
     end
     if (core_checks && core_rst_n && core_low_edges == 0) begin
       if ($isunknown({pkt_ready, fill_ready, axi_awvalid, axi_wvalid, axi_bready, fill_free_valid}))
@@ -1185,9 +1186,19 @@ module rxe_tb;
       feeding = 1;
       cycles(200);
       generating = 1;
-      cycles(15000);
+      fork
+        cycles(15000);
+        change_attributes();
+      join
       generating = 0;
       wait_idle();
+      $display({$sformatf("write attributes: %0d AWs shown after a write, %0d while one was in flight",
+                          board.shown_after_write, board.shown_during_write),
+                $sformatf(" (%0d with the new value), %0d waited across one", board.shown_during_new,
+                          board.waited_across_write)});
+      if (board.shown_after_write == 0 || board.shown_during_write == 0 || board.waited_across_write == 0)
+        fail("bench: the attribute writes did not meet all three cases of AW timing");
+      u_register.port.check(WRITE_ATTRIBUTES);
       u_host.awready_percent = 100;
       u_host.wready_percent = 100;
       u_host.stall_percent = 0;
@@ -1196,20 +1207,69 @@ module rxe_tb;
       finish_run();
     endtask
 
+    // WRITE ATTRIBUTES UNDER TRAFFIC
+    // The writes take turns: one with an AW held across it, one with an AW held until it
+    // is in flight, and one under the run's own back-pressure. Consecutive values differ,
+    // and each attribute bit is written as 0 and as 1.
+    task change_attributes();
+      bit [31:0] values[$] = '{32'hFFFF_FFFF, 32'h0000_0080, 32'hA5A5_A5D5, 32'h0000_002A, 32'h1234_5673,
+                               32'h0000_000C};
+      cycles(2000);
+      note("WRITE_ATTRIBUTES written under traffic");
+      foreach (values[i]) begin
+        if (i % 3 == 2) u_register.port.write(WRITE_ATTRIBUTES, values[i]);
+        else write_attributes_held(values[i], i % 3 == 0);
+        cycles(1500 + $urandom_range(300));
+      end
+    endtask
+
+    // An AW waits from before reg_req of the write. With across set, it is let go only
+    // after reg_ack. Otherwise it is let go as reg_req rises, with W taken at full rate,
+    // so that the writes queued behind it show their AWs between reg_req and reg_ack.
+    task write_attributes_held(bit [31:0] value, bit across);
+      int waited = 0;
+      int stall_percent = u_host.stall_percent;
+      int wready_percent = u_host.wready_percent;
+      if (!across) begin
+        u_host.stall_percent = 0;
+        u_host.wready_percent = 100;
+      end
+      u_host.aw_held = 1;
+      cycles(200);
+      while (u_host.presented_aw == null) begin
+        @(posedge core_clk);
+        if (++waited > 5000) fail("bench: no AW waits for the attribute write");
+      end
+      fork
+        u_register.port.write(WRITE_ATTRIBUTES, value);
+        if (!across) begin
+          while (!model.attributes_changing) @(posedge core_clk);
+          u_host.aw_held = 0;
+        end
+      join
+      cycles(20);
+      u_host.aw_held = 0;
+      u_host.stall_percent = stall_percent;
+      u_host.wready_percent = wready_percent;
+    endtask
+
     // RUN: REGISTERS
     task run_registers();
       bit [15:0] queue_offsets[$] = '{SPLIT, RING_SIZE, RING_BASE_LO, RING_BASE_HI, INLINE_BASE_LO, INLINE_BASE_HI,
                                      CONSUMER, PRODUCER, STARTED, OVERRUNS, FILL_DROPS};
       bit [15:0] writable[$] = '{SPLIT, RING_SIZE, RING_BASE_LO, RING_BASE_HI, INLINE_BASE_LO, INLINE_BASE_HI, CONSUMER};
-      bit [15:0] unmapped[$] = '{16'h0008, 16'h000C, 16'h0018, 16'h001C, 16'h002C, 16'h0030, 16'h0100, 16'h4000,
-                                 16'h7FFC, 16'h802C, 16'h803C, 16'h8100, 16'h9140, 16'h8200, 16'h8228, 16'h8380,
-                                 16'h83C4, 16'h83FC, 16'h8400, 16'h8FC0, 16'hF3C8, 16'hFFFC};
-      bit [15:0] misaligned[$] = '{16'h0001, 16'h0002, 16'h0003, 16'h0012, 16'h8001, 16'h8006, 16'h904B, 16'h83C1};
+      bit [31:0] attribute_values[$] = '{32'hFFFF_FFFF, 32'hFFFF_FF80, 32'h0000_0055, 32'h8000_00AA, 32'h0000_0002};
+      bit [15:0] unmapped[$] = '{16'h000C, 16'h0018, 16'h001C, 16'h002C, 16'h0030, 16'h0048, 16'h0100, 16'h4000,
+                                 16'h4008, 16'h7FFC, 16'h802C, 16'h803C, 16'h8100, 16'h9140, 16'h8200, 16'h8228,
+                                 16'h8380, 16'h83C4, 16'h83FC, 16'h8400, 16'h8FC0, 16'hF3C8, 16'hFFFC};
+      bit [15:0] misaligned[$] = '{16'h0001, 16'h0002, 16'h0003, 16'h000A, 16'h0012, 16'h8001, 16'h8006, 16'h904B,
+                                   16'h83C1};
       entry_t entry;
 
       note("reset values");
       u_register.port.check(ID);
       u_register.port.check(CONFIG);
+      u_register.port.check(WRITE_ATTRIBUTES);
       u_register.port.check(ENABLE_LO);
       u_register.port.check(ENABLE_HI);
       u_register.port.check(DROPPED_MESSAGES);
@@ -1220,10 +1280,16 @@ module rxe_tb;
       for (int slice = 0; slice < SLICES; slice++) u_register.port.check(slice_register(slice));
 
       note("every writable register, then read back");
+      foreach (attribute_values[i]) begin
+        u_register.port.write(WRITE_ATTRIBUTES, attribute_values[i]);
+        u_register.port.check(WRITE_ATTRIBUTES);
+      end
+      u_register.port.write(WRITE_ATTRIBUTES, $urandom);
       u_register.port.write(ENABLE_LO, $urandom);
       u_register.port.write(ENABLE_HI, $urandom);
       for (int queue = 0; queue < QUEUES; queue++)
         foreach (writable[i]) u_register.port.write(queue_register(queue, writable[i]), $urandom);
+      u_register.port.check(WRITE_ATTRIBUTES);
       u_register.port.check(ENABLE_LO);
       u_register.port.check(ENABLE_HI);
       for (int queue = 0; queue < QUEUES; queue++)
@@ -1254,6 +1320,7 @@ module rxe_tb;
         u_register.port.check(misaligned[i]);
         u_register.port.write(misaligned[i], 32'hFFFF_FFFF);
       end
+      u_register.port.check(WRITE_ATTRIBUTES);
       u_register.port.check(ENABLE_LO);
       u_register.port.check(queue_register(0, SPLIT));
       u_register.port.check(queue_register(0, RING_SIZE));
@@ -1366,7 +1433,9 @@ module rxe_tb;
       feeding = 1;
       cycles(300);
       generating = 1;
-      cycles(2500);
+      cycles(1000);
+      u_register.port.write(WRITE_ATTRIBUTES, 32'h0000_004B);
+      cycles(1500);
 
       note("slow responses, then a message on every queue");
       // Responses due after the reset are never returned, so every write issued from
@@ -1436,6 +1505,7 @@ module rxe_tb;
       reset_tail(20);
       cfg_cycles(20);
       if (reg_ack !== 1'b0) fail("reg_ack high after the cut access");
+      u_register.port.check(WRITE_ATTRIBUTES);
 
       // Replays murphi_reset_stale_response: the engine must count nothing of the writes
       // that were outstanding, so a response now is stray and the next message waits for
@@ -1467,6 +1537,7 @@ module rxe_tb;
       generating = 0;
       feeding = 0;
       for (int queue = 0; queue < QUEUES; queue++) send(queue, (queue % 4 == 0) ? 700 : $urandom_range(200));
+      u_register.port.write(WRITE_ATTRIBUTES, 32'h0000_001C);
       wait_idle();
       check_counters();
 
@@ -1491,15 +1562,18 @@ module rxe_tb;
       fork
         core_rst_n = 1;
         begin
+          string problem;
           u_register.port.lock();
-          u_register.port.raise(0, ID, 0);
+          u_register.port.raise(0, WRITE_ATTRIBUTES, 0);
           u_register.port.wait_ack(rdata, error);
-          if (error || rdata != ENGINE_ID)
-            fail($sformatf("first access after core reset read 0x%08h error %0d", rdata, error));
+          problem = model.read_done(WRITE_ATTRIBUTES, rdata, error);
+          if (problem != "") fail({"first access after core reset: ", problem});
           u_register.port.release_request();
           u_register.port.unlock();
         end
       join
+      u_register.port.check(ID);
+      u_register.port.write(WRITE_ATTRIBUTES, 32'h0000_0031);
       wait_idle();
       if (model.stray_beats != 1 || model.dropped_messages != 1 || model.queues[9].posted.size() != 1)
         fail("bench: the beats and entry offered after reset were not all taken");
@@ -1536,7 +1610,9 @@ module rxe_tb;
       feeding = 1;
       cycles(200);
       generating = 1;
-      cycles(1500);
+      cycles(500);
+      u_register.port.write(WRITE_ATTRIBUTES, 32'h0000_006E);
+      cycles(1000);
       configure_queue(24, 0, 3);
       reading[24] = 0;
 
@@ -1574,6 +1650,7 @@ module rxe_tb;
       cfg_rst_n = 1;
       u_register.port.unlock();
       u_register.port.check(CONFIG);
+      u_register.port.check(WRITE_ATTRIBUTES);
       cycles(1000);
 
       note("mid-traffic with no access, then an access in the first cycle after");
@@ -1584,13 +1661,18 @@ module rxe_tb;
       cfg_cycles(8);
       #(cfg_period * 0.1);
       cfg_rst_n = 1;
-      u_register.port.raise(0, ID, 0);
+      u_register.port.raise(0, WRITE_ATTRIBUTES, 0);
       u_register.port.wait_ack(rdata, error);
       u_register.port.release_request();
       u_register.port.unlock();
-      if (error || rdata != ENGINE_ID) fail($sformatf("first access after cfg reset read 0x%08h error %0d", rdata, error));
+      begin
+        string problem = model.read_done(WRITE_ATTRIBUTES, rdata, error);
+        if (problem != "") fail({"first access after cfg reset: ", problem});
+      end
+      u_register.port.check(ID);
       u_register.port.write(queue_register(24, RING_BASE_LO), 32'h0042_0000);
       u_register.port.check(queue_register(24, RING_BASE_LO));
+      u_register.port.write(WRITE_ATTRIBUTES, 32'h0000_0017);
       cycles(2000);
       finish_run();
     endtask
