@@ -19,6 +19,10 @@ module rxe_axi_write
   input  logic         chain_last,
   output logic         drained,
 
+  // WRITE ATTRIBUTES
+  input  logic [3:0]   write_cache,
+  input  logic [2:0]   write_prot,
+
   // AXI WRITE ADDRESS
   output logic         axi_awvalid,
   input  logic         axi_awready,
@@ -236,6 +240,8 @@ module rxe_axi_write
   end
 
   // AW OUTPUT REGISTER
+  // The attributes load with the address, so that they hold still while
+  // AWVALID is high.
   logic aw_clk;
 
   rxe_clock_gate u_aw_gate (
@@ -250,9 +256,13 @@ module rxe_axi_write
     if (!rst_n) begin
       axi_awid       <= 7'd0;
       axi_awlen[2:0] <= 3'd0;
+      axi_awcache    <= AXI_CACHE;
+      axi_awprot     <= AXI_PROT;
     end else begin
       axi_awid       <= source.id;
       axi_awlen[2:0] <= source.len;
+      axi_awcache    <= write_cache;
+      axi_awprot     <= write_prot;
     end
   end
 
@@ -268,7 +278,5 @@ module rxe_axi_write
   assign axi_awlen[7:3] = 5'd0;
   assign axi_awsize     = AXI_SIZE_64B;
   assign axi_awburst    = AXI_BURST_INCR;
-  assign axi_awcache    = AXI_CACHE;
-  assign axi_awprot     = AXI_PROT;
 
 endmodule

@@ -151,6 +151,8 @@ module rxe_top
 
   // PACKET DISPATCH
   logic [63:0] queue_enable;
+  logic [3:0]  write_cache;
+  logic [2:0]  write_prot;
   logic        dropped_event;
   logic        stray_event;
   logic        framing_event;
@@ -275,6 +277,8 @@ module rxe_top
     .chain_byte_none  (chain_byte_none),
     .chain_last       (chain_last),
     .drained          (drained),
+    .write_cache      (write_cache),
+    .write_prot       (write_prot),
     .axi_awvalid      (axi_awvalid),
     .axi_awready      (axi_awready),
     .axi_awid         (axi_awid),
@@ -350,6 +354,8 @@ module rxe_top
     .bus_rdata     (top_rdata),
     .bus_error     (top_error),
     .queue_enable  (queue_enable),
+    .write_cache   (write_cache),
+    .write_prot    (write_prot),
     .dropped_event (dropped_event),
     .stray_event   (stray_event),
     .framing_event (framing_event)

@@ -1,4 +1,4 @@
-// Top registers for identification, queue enables and dispatcher counters.
+// Top registers for identification, queue enables, AXI write attributes and dispatcher counters.
 module rxe_top_regs
   import rxe_pkg::*;
 (
@@ -16,6 +16,8 @@ module rxe_top_regs
 
   // DISPATCHER
   output logic [63:0] queue_enable,
+  output logic [3:0]  write_cache,
+  output logic [2:0]  write_prot,
   input  logic        dropped_event,
   input  logic        stray_event,
   input  logic        framing_event
@@ -24,6 +26,7 @@ module rxe_top_regs
   // ADDRESSES
   localparam logic [5:0] ADDR_ID        = 6'h00;
   localparam logic [5:0] ADDR_CONFIG    = 6'h04;
+  localparam logic [5:0] ADDR_ATTRIBUTES = 6'h08;
   localparam logic [5:0] ADDR_ENABLE_LO = 6'h10;
   localparam logic [5:0] ADDR_ENABLE_HI = 6'h14;
   localparam logic [5:0] ADDR_DROPPED   = 6'h20;
@@ -37,15 +40,18 @@ module rxe_top_regs
   logic known;
   logic write_enable_lo;
   logic write_enable_hi;
+  logic write_attributes;
   logic clear_dropped;
   logic clear_stray;
   logic clear_framing;
 
   assign read_only       = (bus_addr == ADDR_ID) | (bus_addr == ADDR_CONFIG);
-  assign known           = read_only | (bus_addr == ADDR_ENABLE_LO) | (bus_addr == ADDR_ENABLE_HI)
+  assign known           = read_only | (bus_addr == ADDR_ATTRIBUTES)
+                         | (bus_addr == ADDR_ENABLE_LO) | (bus_addr == ADDR_ENABLE_HI)
                          | (bus_addr == ADDR_DROPPED) | (bus_addr == ADDR_STRAY) | (bus_addr == ADDR_FRAMING);
   assign write_enable_lo = bus_valid & bus_write & (bus_addr == ADDR_ENABLE_LO);
   assign write_enable_hi = bus_valid & bus_write & (bus_addr == ADDR_ENABLE_HI);
+  assign write_attributes = bus_valid & bus_write & (bus_addr == ADDR_ATTRIBUTES);
   assign clear_dropped   = bus_valid & bus_write & (bus_addr == ADDR_DROPPED);
   assign clear_stray     = bus_valid & bus_write & (bus_addr == ADDR_STRAY);
   assign clear_framing   = bus_valid & bus_write & (bus_addr == ADDR_FRAMING);
@@ -61,6 +67,19 @@ module rxe_top_regs
       if (write_enable_hi) begin
         queue_enable[63:32] <= bus_wdata;
       end
+    end
+  end
+
+  // AXI WRITE ATTRIBUTES
+  // These reset to the attributes of the first release, Normal
+  // Non-cacheable Non-bufferable and Secure unprivileged data.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_cache <= AXI_CACHE;
+      write_prot  <= AXI_PROT;
+    end else if (write_attributes) begin
+      write_cache <= bus_wdata[3:0];
+      write_prot  <= bus_wdata[6:4];
     end
   end
 
@@ -103,6 +122,7 @@ module rxe_top_regs
     case (bus_addr)
       ADDR_ID:        read_value = ENGINE_ID;
       ADDR_CONFIG:    read_value = CONFIG_VALUE;
+      ADDR_ATTRIBUTES: read_value = {25'd0, write_prot, write_cache};
       ADDR_ENABLE_LO: read_value = queue_enable[31:0];
       ADDR_ENABLE_HI: read_value = queue_enable[63:32];
       ADDR_DROPPED:   read_value = dropped_q;
