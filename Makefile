@@ -2,10 +2,6 @@ BUILD ?= build
 PLATFORM_DIR := $(BUILD)/platform/asap7
 SLICE := $(BUILD)/rxe_slice
 TOP := $(BUILD)/rxe_top
-# The ECO of release 1.1 on the routed top
-ECO := $(BUILD)/rxe_top_eco
-ECO_SOURCE := $(ECO)/source
-ECO_TOP := $(ECO)/rxe_top
 # Target density of global placement. The slice's is set just above its
 # starting utilization, which spreads the data path's multiplexers enough
 # for its horizontal layers. The top's own cells fill about a sixth of its
@@ -261,16 +257,13 @@ handoff: check-handoff
 handoff-views: $(BUILD)/handoff.copied
 
 # The folder is written whole in one step, and its stamp stays outside it.
-# Release 1.1 hands off the ECO's top with the slice of release 1.0.
-$(BUILD)/handoff.copied: $(call HANDOFF_FILES,rxe_slice) $(subst $(BUILD)/rxe_top/,$(ECO_TOP)/,$(call HANDOFF_FILES,rxe_top)) \
-		scripts/pin_order.tcl
+$(BUILD)/handoff.copied: $(call HANDOFF_FILES,rxe_slice) $(call HANDOFF_FILES,rxe_top) scripts/pin_order.tcl
 	@rm -rf $(HANDOFF)
 	@for level in rxe_slice rxe_top; do \
-		if [ $$level = rxe_top ]; then from=$(ECO_TOP); else from=$(BUILD)/$$level; fi; \
 		mkdir -p $(HANDOFF)/$$level && \
-		cp $$from/final/$$level.gds $$from/final/$$level.v $$from/final/$$level.spef \
-			$$from/final/$$level.func.sdc $$from/final/$$level.shift.sdc \
-			$$from/views/$$level.lef $$from/views/$${level}_*.lib $(HANDOFF)/$$level/ || exit 1; \
+		cp $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/final/$$level.v $(BUILD)/$$level/final/$$level.spef \
+			$(BUILD)/$$level/final/$$level.func.sdc $(BUILD)/$$level/final/$$level.shift.sdc \
+			$(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/ || exit 1; \
 	done
 	@{ echo "commit $$(git rev-parse HEAD)" && git status --porcelain --untracked-files=no | sed 's/^/changed /' \
 		$(if $(filter 1,$(SLICE_FROZEN)),&& echo "changed SLICE_FROZEN=1 kept the slice's views as they stood"); } \
@@ -510,7 +503,7 @@ equivalence-slice: $(SLICE)/4_place.odb $(SLICE)/sources.f
 	$(call equivalence,rxe_slice,$(SLICE)/4_place.v,core_clk,core_rst_n=0)
 
 # EARLY SIGN-OFF
-early: early-slice early-top early-eco
+early: early-slice early-top
 
 early-slice: $(SLICE)/4_place.odb
 	signoff run signoff/rxe_slice.toml --early $(SLICE)/4_place.def -j $(THREADS)
@@ -518,43 +511,34 @@ early-slice: $(SLICE)/4_place.odb
 early-top: $(TOP)/synth/netlist.v
 	signoff run signoff/rxe_top.toml --early $(TOP)/synth/netlist.v -j $(THREADS)
 
-early-eco: $(ECO_TOP)/synth/netlist.v
-	signoff run signoff/rxe_top_eco.toml --early $(ECO_TOP)/synth/netlist.v -j $(THREADS)
-
 # SIGN-OFF
-# Release 1.1: both levels from the sources to GDS, the ECO on the routed
-# top and the hand-off views, the sign-off command on the slice and then on
-# the ECO's top (whose levels check reads the slice's run), and the
-# project's own checks. Every part runs, and the first failure is reported
-# at the end. The top of release 1.0 is rebuilt as the ECO's start but not
-# signed off here (TOP_1_0_SIGNOFF=1 adds its run); release 1.0 itself is
-# signed off from its own commit.
-OWN_CHECKS = check-macro check-floorplan-final check-threshold check-cases check-cases-final scan-shift-slice \
-	four-state check-macro-eco $(ECO_OWN_CHECKS) check-flat-drop-case-eco
+# Both levels from the sources to GDS and their hand-off views, the
+# sign-off command on the slice and then on the top (whose levels check
+# reads the slice's run), and the project's own checks. Every part runs,
+# and the first failure is reported at the end.
+OWN_CHECKS := check-macro check-floorplan-final check-clocks check-threshold check-flat check-cases \
+	check-cases-final check-flat-drop check-flat-drop-case scan-shift four-state
 FINAL_SIMS := SCAN_SLICE_NETLIST=$(SLICE)/final/rxe_slice.v SCAN_TOP_NETLIST=$(TOP)/final/rxe_top.v
 
-# SIGNOFF_OPTIONS=--record writes the runs' figures to runs/signoff.csv.
-# SLICE_SIGNOFF_OPTIONS, TOP_SIGNOFF_OPTIONS and ECO_SIGNOFF_OPTIONS set one
-# level's options alone. (--release compares the figures with the committed
-# record, so it can't be combined with --record and needs a recorded run
-# before it.) The withdrawn-macro checks read every file that exists when
-# they start, and check-cases writes a bad GDS, so they run first. The
-# other own checks write to separate files and run side by side, OWN_JOBS
-# at a time; the flat drop run takes about 10 GB.
+# SIGNOFF_OPTIONS=--record writes both runs' figures to runs/signoff.csv.
+# SLICE_SIGNOFF_OPTIONS and TOP_SIGNOFF_OPTIONS set one level's options
+# alone. (--release compares the figures with the committed record, so it
+# can't be combined with --record and needs a recorded run before it.)
+# The withdrawn-macro check reads every file that exists when it starts, and
+# check-cases writes a bad GDS, so it runs first. The other own checks write
+# to separate files and run side by side, OWN_JOBS at a time; each of the
+# two flat drop runs takes about 10 GB.
 OWN_JOBS ?= 4
-TOP_1_0_SIGNOFF ?= 0
 SLICE_SIGNOFF_OPTIONS ?= $(SIGNOFF_OPTIONS)
 TOP_SIGNOFF_OPTIONS ?= $(SIGNOFF_OPTIONS)
-ECO_SIGNOFF_OPTIONS ?= $(SIGNOFF_OPTIONS)
 signoff: platform
 	$(MAKE) final-slice abstract
-	$(MAKE) final-top synth-eco final-eco abstract-eco handoff
+	$(MAKE) final-top abstract-top handoff
 	status=0; \
 	signoff run signoff/rxe_slice.toml -j $(THREADS) $(SLICE_SIGNOFF_OPTIONS) || status=1; \
-	if [ "$(TOP_1_0_SIGNOFF)" = 1 ]; then signoff run signoff/rxe_top.toml -j $(THREADS) $(TOP_SIGNOFF_OPTIONS) || status=1; fi; \
-	signoff run signoff/rxe_top_eco.toml -j $(THREADS) $(ECO_SIGNOFF_OPTIONS) || status=1; \
-	$(MAKE) check-macro check-macro-eco || status=1; \
-	$(MAKE) -k -j $(OWN_JOBS) $(filter-out check-macro check-macro-eco,$(OWN_CHECKS)) $(FINAL_SIMS) || status=1; \
+	signoff run signoff/rxe_top.toml -j $(THREADS) $(TOP_SIGNOFF_OPTIONS) || status=1; \
+	$(MAKE) check-macro || status=1; \
+	$(MAKE) -k -j $(OWN_JOBS) $(filter-out check-macro,$(OWN_CHECKS)) $(FINAL_SIMS) || status=1; \
 	exit $$status
 
 # CI
@@ -563,7 +547,7 @@ signoff: platform
 # on the slice's views for its floorplan check, and both levels have the
 # early sign-off. Every part runs, and any failure fails the whole.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
-FLOW_CI_CHECKS := early-slice early-top early-eco check-placed check-floorplan check-floorplan-top check-cases \
+FLOW_CI_CHECKS := early-slice early-top check-placed check-floorplan check-floorplan-top check-cases \
 	equivalence-slice sim-cases
 
 # The withdrawn-macro check reads whatever netlists and layouts exist when
@@ -582,7 +566,7 @@ $(SLICE)/%.log: $(SLICE)/%.odb
 $(TOP)/%.log: $(TOP)/%.odb
 	@test -f $@
 
-signoff-ci: signoff-ci-slice signoff-ci-top signoff-ci-eco
+signoff-ci: signoff-ci-slice signoff-ci-top
 
 signoff-ci-slice:
 	signoff run signoff/rxe_slice.toml --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff_ci/rxe_slice
@@ -590,25 +574,20 @@ signoff-ci-slice:
 signoff-ci-top:
 	signoff run signoff/rxe_top.toml --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff_ci/rxe_top
 
-# The ECO's configuration judges the patched copy of the RTL and bench.
-signoff-ci-eco: eco-source
-	signoff run signoff/rxe_top_eco.toml --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff_ci/rxe_top_eco
-
-# Four parts run side by side, with threads pinned for about 15 cores.
-# The two tops' mutants are the longest parts: the command first builds
-# their proof model in one single-threaded synthesis run of about 8 minutes
-# and 9 GB, then runs the mutants as wide as its threads allow, so the tops
-# get the most. The flow's second job runs short steps beside the slice's
-# early sign-off, which needs three timing runs at once to stay off the
-# critical path.
+# Three parts run side by side, with threads pinned for about 14 cores.
+# The top's mutants are the longest part: the command first builds their
+# proof model in one single-threaded synthesis run of about 8 minutes and
+# 9 GB, then runs the mutants as wide as its threads allow, so the top gets
+# the most. The flow's second job runs short steps beside the slice's early
+# sign-off, which needs three timing runs at once to stay off the critical
+# path.
 CI_LOGS := $(BUILD)/ci
-CI_TOP_THREADS ?= 5
-CI_ECO_THREADS ?= 5
-CI_SLICE_THREADS ?= 2
+CI_TOP_THREADS ?= 8
+CI_SLICE_THREADS ?= 3
 CI_FLOW_THREADS ?= 3
-CI_PARTS := ci-signoff-top ci-signoff-eco ci-signoff-slice ci-flow
+CI_PARTS := ci-signoff-top ci-signoff-slice ci-flow
 
-.PHONY: signoff-ci-slice signoff-ci-top signoff-ci-eco early-eco $(CI_PARTS)
+.PHONY: signoff-ci-slice signoff-ci-top $(CI_PARTS)
 
 # $(call ci_part,NAME,COMMAND): the command's output to the part's own log,
 # and its verdict and time to the summary.
@@ -623,20 +602,17 @@ ci_part = start=$$(date +%s); \
 ci-signoff-top:
 	@$(call ci_part,$@,$(MAKE) signoff-ci-top THREADS=$(CI_TOP_THREADS))
 
-ci-signoff-eco:
-	@$(call ci_part,$@,$(MAKE) signoff-ci-eco THREADS=$(CI_ECO_THREADS))
-
 ci-signoff-slice:
 	@$(call ci_part,$@,$(MAKE) signoff-ci-slice THREADS=$(CI_SLICE_THREADS))
 
 ci-flow:
 	@$(call ci_part,$@,$(MAKE) flow-ci -j 2 THREADS=$(CI_FLOW_THREADS) SLICE_VIEW_STAGE=5_detail)
 
-ci: platform eco-source
+ci: platform
 	@rm -rf $(CI_LOGS)
 	@mkdir -p $(CI_LOGS)
 	@status=0; \
-	$(MAKE) -k -j 4 --no-print-directory $(CI_PARTS) || status=1; \
+	$(MAKE) -k -j 3 --no-print-directory $(CI_PARTS) || status=1; \
 	for part in $(CI_PARTS); do \
 		echo "==== $$part"; \
 		case $$part in \
@@ -659,202 +635,3 @@ endif
 
 clean:
 	rm -rf $(SLICE) $(TOP)
-
-# RELEASE 1.1 ECO
-# The AXI write attributes come from a top register. Release 1.0's RTL,
-# bench, model, flow and constraints stay as they are, so that make still
-# rebuilds its databases exactly. The changes to the RTL, the bench and the
-# model are patches in eco/, applied to a copy under the ECO's folder, and
-# the layout change is a stage on the routed top of release 1.0. The ECO's
-# folder is laid out as a build folder of its own, with the platform and
-# the slice of release 1.0 linked in, so that the top's finishing and view
-# stages run on it unchanged.
-ECO_PATCHES := eco/rtl.patch eco/bench.patch eco/model.patch
-ECO_COPIED := $(RTL_TOP) $(sort $(wildcard tb/*.sv)) $(sort $(wildcard model/*.sv))
-RTL_TOP_ECO := $(addprefix $(ECO_SOURCE)/,$(RTL_TOP))
-
-.PHONY: eco-source synth-eco eco-top final-eco abstract-eco
-
-eco-source: $(ECO_SOURCE)/.patched
-synth-eco: $(ECO_TOP)/synth/netlist.v
-
-$(ECO_SOURCE)/.patched: $(ECO_PATCHES) $(ECO_COPIED)
-	@rm -rf $(ECO_SOURCE)
-	@mkdir -p $(ECO_SOURCE)
-	@cp -r rtl tb model $(ECO_SOURCE)/
-	@for patch in $(ECO_PATCHES); do \
-		patch -s -p1 -d $(ECO_SOURCE) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
-	done
-	@touch $@
-
-$(ECO)/.linked: $(PLATFORM_DIR)/.copied
-	@mkdir -p $(ECO)
-	@ln -sfn ../platform $(ECO)/platform
-	@ln -sfn ../rxe_slice $(ECO)/rxe_slice
-	@touch $@
-
-$(ECO_TOP)/sources.f: $(ECO_SOURCE)/.patched
-	$(call write_list,$(RTL_TOP_ECO))
-
-$(ECO_TOP)/synth/inputs.sum: $(ECO_TOP)/sources.f $(ECO_SOURCE)/.patched tools/synth.tcl \
-		constraints/rxe_top.func.sdc constraints/rxe_top.budgets.sdc $(PLATFORM_DIR)/.copied FORCE
-	$(call record_inputs,,$(RTL_TOP_ECO))
-
-# The patched top, synthesized as the 1.0 top was. Its netlist is what the
-# ECO's equivalence proof compares the layout with.
-$(ECO_TOP)/synth/netlist.v: $(ECO_TOP)/synth/inputs.sum $(ECO)/.linked
-	$(call synthesize_at,$(ECO),rxe_top,blackbox rxe_slice)
-
-# The ECO stage starts from the routed top of release 1.0 and writes its
-# database as the top's 9_eco stage in the ECO's folder; fill, GDS and
-# views then follow as for release 1.0.
-eco_stage = LEVEL=rxe_top PLATFORM=$(PLATFORM_DIR) BUILD=$(ECO) SDC=constraints/rxe_top.func.sdc
-
-eco-top: $(ECO_TOP)/9_eco.odb
-final-eco: $(ECO_TOP)/final/rxe_top.gds
-abstract-eco: $(ECO_TOP)/views/rxe_top.lef $(ECO_TOP)/views/rxe_top_SS.lib $(ECO_TOP)/views/rxe_top_TT.lib \
-	$(ECO_TOP)/views/rxe_top_FF.lib
-
-$(ECO_TOP)/9_eco.sum: $(TOP)/final/rxe_top.odb eco/layout.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(ECO)/.linked FORCE
-	$(call record_inputs)
-
-$(ECO_TOP)/9_eco.odb: $(ECO_TOP)/9_eco.sum
-	$(eco_stage) START=$(TOP)/final/rxe_top.odb $(call pnr_stage_at,$(ECO),rxe_top,9_eco,eco/layout.tcl)
-
-$(ECO_TOP)/eco_chains.log: $(ECO_TOP)/9_eco.odb
-	@test -f $@
-
-$(ECO_TOP)/9_final.sum: $(ECO_TOP)/9_eco.odb flow/finish.tcl $(FLOW_COMMON) FORCE
-	$(call record_inputs)
-
-$(ECO_TOP)/final/rxe_top.odb: $(ECO_TOP)/9_final.sum
-	$(eco_stage) $(call pnr_stage_at,$(ECO),rxe_top,9_final,flow/finish.tcl)
-
-$(addprefix $(ECO_TOP)/final/rxe_top,.def .v .spef .func.sdc .shift.sdc): $(ECO_TOP)/final/rxe_top.odb
-	@test -f $@
-
-$(ECO_TOP)/final/rxe_top.gds: $(ECO_TOP)/final/rxe_top.odb $(SLICE_GDS) flow/gds.py
-	$(KLAYOUT_PYTHON) flow/gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(ECO_TOP)/final/rxe_top.def \
-		--lef $(CELL_LEF) $(SLICE)/views/rxe_slice.lef --gds $(CELL_GDS) $(SLICE)/final/rxe_slice.gds \
-		--top rxe_top --out $@
-
-$(ECO_TOP)/views.sum: $(ECO_TOP)/final/rxe_top.odb flow/abstract.tcl $(FLOW_COMMON) FORCE
-	$(call record_inputs)
-
-$(ECO_TOP)/views/rxe_top_%.lib: $(ECO_TOP)/views.sum
-	$(eco_stage) CORNER=$* $(call pnr_stage_at,$(ECO),rxe_top,10_abstract_$*,flow/abstract.tcl)
-
-$(ECO_TOP)/views/rxe_top.lef: $(ECO_TOP)/views/rxe_top_SS.lib
-
-# PICTURES OF THE ECO
-# The routed top of release 1.1, and where the ECO's cells went.
-eco-images: doc/images/rxe_top_eco.png doc/images/rxe_top_eco_cells.png
-
-doc/images/rxe_top_eco.png: $(ECO_TOP)/final/rxe_top.odb flow/image.tcl
-	LEVEL=rxe_top PLATFORM=$(PLATFORM_DIR) BUILD=$(ECO) DEF=$(ECO_TOP)/final/rxe_top.def IMAGE=$@ \
-		PIXELS=900 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl > $(ECO_TOP)/doc_image.log 2>&1
-
-doc/images/rxe_top_eco_cells.png: $(ECO_TOP)/final/rxe_top.odb eco/cells_map.py flow/congestion_map.py
-	$(PYTHON) eco/cells_map.py $(ECO_TOP)/final/rxe_top.def $(ECO_TOP)/reports/eco_changes.txt $@ \
-		$(SLICE)/views/rxe_slice.lef
-
-# OWN CHECKS OF THE ECO
-# The project's own checks of release 1.0, run on the ECO's top with the
-# unchanged slice. The scan shift simulation reads the chain report that
-# the ECO stage writes, since the change lengthens two chains.
-ECO_OWN_CHECKS := check-floorplan-eco check-pin-order-eco check-clocks-eco check-threshold-eco check-flat-eco \
-	check-flat-drop-eco scan-shift-eco four-state-eco sim-cases-eco
-
-.PHONY: $(ECO_OWN_CHECKS) check-macro-eco check-flat-drop-case-eco eco-images
-
-check-macro-eco: $(PLATFORM_DIR)/.copied
-	$(KLAYOUT_PYTHON) scripts/check_withdrawn.py $(PLATFORM_DIR) \
-		$(wildcard $(ECO_TOP)/synth/netlist.v $(ECO_TOP)/*.def $(ECO_TOP)/*.v $(ECO_TOP)/views/*.lef \
-		$(ECO_TOP)/final/*.def $(ECO_TOP)/final/*.v $(ECO_TOP)/final/*.gds)
-
-check-floorplan-eco: $(ECO_TOP)/final/rxe_top.odb
-	$(eco_stage) STAGE=final/rxe_top $(call pnr_stage_at,$(ECO),rxe_top,check_floorplan_final,scripts/check_floorplan.tcl)
-	@grep -h "check_floorplan:" $(ECO_TOP)/check_floorplan_final.log
-
-check-pin-order-eco: $(ECO_TOP)/views/rxe_top.lef
-	tclsh scripts/pin_order.tcl check $(ECO_TOP)/views/rxe_top.lef
-
-check-clocks-eco: $(SLICE)/final/rxe_slice.odb $(ECO_TOP)/final/rxe_top.odb
-	for corner in SS FF; do \
-		$(call stage,rxe_slice) CORNER=$$corner $(call pnr_stage,rxe_slice,check_clocks_$$corner,scripts/check_clocks.tcl); \
-		$(eco_stage) CORNER=$$corner $(call pnr_stage_at,$(ECO),rxe_top,check_clocks_$$corner,scripts/check_clocks.tcl); \
-	done
-	@grep -h "check_clocks:" $(ECO_TOP)/check_clocks_*.log
-
-check-threshold-eco: $(ECO_TOP)/final/rxe_top.odb
-	$(eco_stage) $(call pnr_stage_at,$(ECO),rxe_top,check_threshold,scripts/check_threshold.tcl)
-	@grep -h "check_threshold:" $(ECO_TOP)/check_threshold.log
-
-check-flat-eco: $(SLICE)/final/rxe_slice.odb $(ECO_TOP)/final/rxe_top.odb
-	for mode in func shift; do for corner in SS FF; do \
-		$(eco_stage) MODE=$$mode CORNER=$$corner \
-			$(call pnr_stage_at,$(ECO),rxe_top,flat_$${mode}_$$corner,scripts/flat_timing.tcl) || exit 1; \
-	done; done
-	@grep -h "flat_timing:" $(ECO_TOP)/flat_*_SS.log $(ECO_TOP)/flat_*_FF.log
-
-# Each cell at its power of the ECO top's sign-off power run.
-flat_drop_eco = openroad -python -no_splash -threads $(THREADS) -exit scripts/flat_drop.py --platform $(PLATFORM_DIR) \
-	--top-def $(ECO_TOP)/final/rxe_top.def --slice-def $(SLICE)/final/rxe_slice.def \
-	--top-power $(SIGNOFF_POWER)/rxe_top_eco/power/instances.tsv \
-	--slice-power $(SIGNOFF_POWER)/rxe_slice/power/instances.tsv \
-	--cell-limit $(FLAT_DROP_LIMIT) --contact-limit $(shell sed -n 's/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff/rxe_top_eco.limits.toml)
-
-check-flat-drop-eco: $(SLICE)/final/rxe_slice.odb $(ECO_TOP)/final/rxe_top.odb $(PLATFORM_DIR)/.copied
-	@$(flat_drop_eco) --bumps signoff/rxe_top.power.toml --out $(ECO_TOP)/flat_drop > $(ECO_TOP)/flat_drop.log 2>&1 \
-		|| { grep -h "flat_drop:" $(ECO_TOP)/flat_drop.log; echo "check-flat-drop-eco: FAIL, see $(ECO_TOP)/flat_drop.log"; exit 1; }
-	@grep -h "flat_drop:" $(ECO_TOP)/flat_drop.log
-
-check-flat-drop-case-eco: $(SLICE)/final/rxe_slice.odb $(ECO_TOP)/final/rxe_top.odb $(PLATFORM_DIR)/.copied
-	@! $(flat_drop_eco) --bumps tests/cases/flat_drop_west_bumps.toml --nets VDD --out $(ECO_TOP)/case_flat_drop \
-		> $(ECO_TOP)/case_flat_drop.log 2>&1 || { echo "flat_drop passed with no bump east of the spine"; exit 1; }
-	@grep -q "cell .*limit.*: FAIL" $(ECO_TOP)/case_flat_drop.log \
-		&& grep -q "contacts .*limit.*: FAIL" $(ECO_TOP)/case_flat_drop.log \
-		|| { echo "flat_drop stopped without its verdict on the west bumps"; exit 1; }
-	@grep -h "flat_drop: VDD" $(ECO_TOP)/case_flat_drop.log
-	@echo "check-flat-drop-case-eco: the check failed on its bad input"
-
-ECO_NETLIST := $(ECO_TOP)/final/rxe_top.v
-ECO_CHAINS := $(ECO_TOP)/eco_chains.log
-ECO_SLICE_NETLIST := $(SLICE)/final/rxe_slice.v
-
-scan-shift-eco: $(SIM_CELLS)/.made $(ECO_NETLIST) $(ECO_CHAINS) $(ECO_SLICE_NETLIST) $(SCAN_SLICE_REPORT)
-	@echo "scan-shift: rxe_top ECO from $(ECO_NETLIST) and $(ECO_SLICE_NETLIST)"
-	@$(call scan_run,$(OWN_SIMS)/scan_top_eco,rxe_top_scan_tb,$(ECO_NETLIST) $(ECO_SLICE_NETLIST), \
-		--netlist $(ECO_NETLIST) --report $(ECO_CHAINS) \
-		--slice-netlist $(ECO_SLICE_NETLIST) --slice-report $(SCAN_SLICE_REPORT)) \
-		|| { echo "scan-shift: FAIL rxe_top ECO"; exit 1; }
-
-# From all-X on the patched RTL, on its synthesized netlist and on the
-# ECO's layout with the slice's.
-four-state-eco: $(SIM_CELLS)/.made $(ECO_SOURCE)/.patched $(ECO_TOP)/synth/netlist.v $(ECO_NETLIST) $(ECO_SLICE_NETLIST)
-	@echo "four-state: patched RTL of rxe_top"
-	@$(call four_state_run,$(OWN_SIMS)/four_state_eco_rtl,$(RTL_TOP_ECO) $(wildcard sim/*.sv),$(SIM_RTL_OPTIONS),0, \
-		--netlist $(ECO_TOP)/synth/netlist.v --registers rtl) \
-		|| { echo "four-state: FAIL patched RTL"; exit 1; }
-	@echo "four-state: $(ECO_TOP)/synth/netlist.v with the slice RTL"
-	@$(call four_state_run,$(OWN_SIMS)/four_state_eco_synth, \
-		$(addprefix $(ECO_SOURCE)/,$(RTL_SLICE)) $(ECO_TOP)/synth/netlist.v $(SIM_MACROS) $(SIM_CELLS)/*.v, \
-		$(SIM_NETLIST_OPTIONS),1,--netlist $(ECO_TOP)/synth/netlist.v --registers gates) \
-		|| { echo "four-state: FAIL patched synthesized top"; exit 1; }
-	@echo "four-state: $(ECO_NETLIST) with $(ECO_SLICE_NETLIST)"
-	@$(call four_state_run,$(OWN_SIMS)/four_state_eco_layout, \
-		$(ECO_NETLIST) $(ECO_SLICE_NETLIST) $(SIM_MACROS) $(SIM_CELLS)/*.v, \
-		$(SIM_NETLIST_OPTIONS),1,--netlist $(ECO_NETLIST) --registers gates) \
-		|| { echo "four-state: FAIL ECO top and slice layout"; exit 1; }
-
-# The ECO's netlist against release 1.0's stitching report must fail on
-# the two lengthened chains, which is why the ECO writes its own report.
-sim-cases-eco: $(SIM_CELLS)/.made $(ECO_NETLIST) $(SCAN_TOP_REPORT) $(ECO_SLICE_NETLIST) $(SCAN_SLICE_REPORT)
-	@! $(call scan_run,$(OWN_SIMS)/scan_top_eco_old_report,rxe_top_scan_tb,$(ECO_NETLIST) $(ECO_SLICE_NETLIST), \
-		--netlist $(ECO_NETLIST) --report $(SCAN_TOP_REPORT) \
-		--slice-netlist $(ECO_SLICE_NETLIST) --slice-report $(SCAN_SLICE_REPORT)) \
-		|| { echo "scan-shift passed the ECO's top against the stitching report of release 1.0"; exit 1; }
-	@grep -q "FAIL" $(OWN_SIMS)/scan_top_eco_old_report/chains.log \
-		|| { echo "the chain walk stopped without its verdict on the old report"; exit 1; }
-	@grep -h "FAIL\|chain 3[25]" $(OWN_SIMS)/scan_top_eco_old_report/chains.log | head -4
-	@echo "sim-cases-eco: the scan shift failed on the old stitching report"
