@@ -48,9 +48,9 @@ sdc = ["constraints/rxe_top.shift.sdc"]
 # STRUCTURE
 [[allow]]
 what = "constant_output"
-names = ["axi_awsize", "axi_awburst", "axi_awcache", "axi_awprot",
+names = ["axi_awsize", "axi_awburst",
          "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
-reason = "the interface specification (AXI4 write) fixes size, burst type, cache and protection, and a burst has at most eight beats, so the upper five bits of axi_awlen stay 0"
+reason = "the interface specification (AXI4 write) fixes size and burst type, and a burst has at most eight beats, so the upper five bits of axi_awlen stay 0"
 
 # SCAN
 [[inserted]]
