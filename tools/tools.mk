@@ -32,14 +32,3 @@ equivalence = tools/eqcheck.sh $(1) $(2) $(BUILD) $(PLATFORM_DIR) $(THREADS) "$(
 # SIMULATION
 # $(call simulate,FILE LIST,TOP,SEED)
 simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
-
-# IN ANOTHER BUILD FOLDER
-# The same recipes with the build folder given first, for the ECO of
-# release 1.1, whose folder is laid out as a build folder of its own.
-synthesize_at = $(SYNTH_TOOL) tools/synth.tcl top $(2) out $(1)/$(2)/synth \
-	platform $(PLATFORM_DIR) sdc constraints/$(2).func.sdc files $(1)/$(2)/sources.f \
-	threads $(LAYOUT_THREADS) $(3) > $(1)/$(2)/synth/synth.log 2>&1 \
-	|| { tail -20 $(1)/$(2)/synth/synth.log; exit 1; }
-
-pnr_stage_at = $(PNR_TOOL) -exit -no_splash -threads $(LAYOUT_THREADS) -log $(1)/$(2)/$(3).log $(4) > /dev/null \
-	|| { grep -E '^(Error|\[ERROR|FAIL|check_|eco:)' $(1)/$(2)/$(3).log | head -20; exit 1; }
