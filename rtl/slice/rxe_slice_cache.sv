@@ -215,6 +215,7 @@ module rxe_slice_cache
 
   rxe_sram_128x64 u_cache_low (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (ram_enable),
     .write      (ram_write),
     .address    (ram_address),
@@ -224,6 +225,7 @@ module rxe_slice_cache
 
   rxe_sram_128x64 u_cache_high (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (ram_enable),
     .write      (ram_write),
     .address    (ram_address),

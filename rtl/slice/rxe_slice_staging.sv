@@ -49,6 +49,7 @@ module rxe_slice_staging (
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     rxe_sram_256x64 u_bank (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (ram_enable),
       .write      (ram_write),
       .address    (ram_address),
