@@ -130,3 +130,13 @@ input_ns = [0.0, 0.3]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 6
+
+# POWER (release 1.2)
+# The memories' clocks are gated by their chip enables. Release 1.1 drew
+# 43.3 mW at the workload, of which 16.1 mW was the six macros' clock pins
+# charged on every edge while the workload enables them in about 1% of
+# cycles; about 16 mW comes back, and 2.6 mW is left for the gates, the
+# changed clock tree and placement.
+[[goal]]
+figure = "power_mw"
+max = 30.0

@@ -109,3 +109,12 @@ scheme = "qualified"
 from = ["u_reg_port.result_rdata_q", "u_reg_port.result_error_q"]
 gated_by = ["u_reg_port.u_ack_sync.second_stage"]
 reason = "read data and error held stable by the core side until the synchronized acknowledge is seen"
+
+# POWER (release 1.2)
+# Release 1.1 drew 376.1 mW at the workload: the top's own 29.8 mW and
+# eight slices of 43.3 mW. With the memories' clocks gated each slice
+# should come to 30 mW at most (its own goal), so the engine to about
+# 270 mW.
+[[goal]]
+figure = "power_mw"
+max = 270
