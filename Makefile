@@ -19,7 +19,7 @@ include tools/tools.mk
 .PHONY: all platform synth-slice synth-top floorplan-slice place-slice detail-slice cts-slice grt-slice \
 	route-slice eco-slice final-slice abstract floorplan-top place-top detail-top cts-top grt-top route-top \
 	eco-top final-top abstract-top handoff power-sources images doc-images early early-slice early-top \
-	check-floorplan check-floorplan-top check-floorplan-final check-placed check-macro check-clocks \
+	check-floorplan check-floorplan-top check-floorplan-final check-placed check-macro check-clocks memory-paths \
 	check-threshold check-flat check-cases check-cases-final check-flat-drop check-flat-drop-case \
 	equivalence-slice flow-ci signoff \
 	signoff-ci ci model clean FORCE
@@ -407,6 +407,17 @@ check-threshold: $(SLICE)/final/rxe_slice.odb $(TOP)/final/rxe_top.odb
 	$(call stage,rxe_slice) $(call pnr_stage,rxe_slice,check_threshold,scripts/check_threshold.tcl)
 	$(call stage,rxe_top) $(call pnr_stage,rxe_top,check_threshold,scripts/check_threshold.tcl)
 	@grep -h "check_threshold:" $(SLICE)/check_threshold.log $(TOP)/check_threshold.log
+
+# The memories' paths of the slice (chip enable, write enable and address,
+# the clock gate's enable, every register that takes the read data, and the
+# clock arrivals) after the clock tree, on placement wires, and on the
+# routed, extracted slice, at SS and FF. A record, not a check.
+memory-paths: $(SLICE)/6_cts.odb $(SLICE)/final/rxe_slice.odb
+	for stage in 6_cts final/rxe_slice; do for corner in SS FF; do \
+		$(call stage,rxe_slice) STAGE=$$stage CORNER=$$corner \
+			$(call pnr_stage,rxe_slice,memory_paths_$$(basename $$stage)_$$corner,scripts/memory_paths.tcl) || exit 1; \
+	done; done
+	@ls $(SLICE)/reports/memory_paths_*.txt
 
 # The top and all eight slice copies timed as one design, in both modes at
 # the slow and the fast corner.

@@ -176,6 +176,45 @@ proc macros_of {master_name} {
     return [lmap name [lsort -dictionary $names] {$block findInst $name}]
 }
 
+# MEMORY CLOCK GATES
+# Each memory's clock passes through a clock gate of its own, found as the
+# cell that drives the macro's clock pin, or, once the tree is built, the
+# cell that drives the buffer that drives it. Returns a dictionary from
+# memory to gate, and stops if a memory has no gate.
+proc memory_gates {} {
+    set gates {}
+    foreach memory [concat [macros_of fakeram_256x64] [macros_of fakeram7_128x64]] {
+        set gate [driver_of_pin [$memory findITerm clk]]
+        if {$gate ne "" && [string match BUF* [[$gate getMaster] getName]]} {
+            set gate [driver_of_pin [$gate findITerm A]]
+        }
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+            error "no clock gate drives the clock of [$memory getName]"
+        }
+        dict set gates $memory $gate
+    }
+    return $gates
+}
+
+proc driver_of_pin {pin} {
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# A memory's clock buffer and its gate stand just outside the pin edge of
+# the mirrored macro, in its pin channel, the gate one row above the
+# buffer. The offsets are from the macro's clock pin, in database units.
+set memory_buffer_offset {1500 -1000}
+set memory_gate_offset {1500 -730}
+
 # CELLS
 # The synthesis bar list, so that repair never brings back a flop without a
 # scan twin or a cell that the platform keeps out for routability.

@@ -13,12 +13,14 @@ file mkdir $reports
 # MEMORY CLOCKS OFF THE TREE
 # The tree builder would give the memories a macro tree of their own, which
 # clocks them well before the registers around them and costs hold buffers
-# on every macro input. Their clock pins leave the tree here and join a
-# leaf of the register tree once it is built.
+# on every macro input. Each memory's clock passes through a clock gate of
+# its own; the gates' clock inputs leave the tree here and join it once it
+# is built, so that the tree builder sees neither the gates nor the macros.
 set memories [concat [macros_of fakeram_256x64] [macros_of fakeram7_128x64]]
+set gates [memory_gates]
 set memory_roots {}
-foreach memory $memories {
-    set pin [$memory findITerm clk]
+dict for {memory gate} $gates {
+    set pin [$gate findITerm CLK]
     dict set memory_roots [$memory getName] [[$pin getNet] getName]
     $pin disconnect
 }
@@ -36,10 +38,12 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
 # MEMORY CLOCKS ON THE REGISTER TREE
 # The memories sit apart from the registers, so a leaf net of the register
 # tree would need a long wire to reach one and would come late. Each memory
-# instead gets a buffer of its own, driven by the same net as the leaf
-# buffer nearest its clock pin and placed next to the pin, so that it is
-# clocked with the registers of that leaf. Leaves behind clock gates are
-# never taken.
+# instead gets a buffer of its own, next to its clock pin and driven by its
+# clock gate, so that it is clocked with the registers of the leaf buffer
+# nearest its pin. The gate and the buffer stand where one leaf buffer
+# stood before the gate was added, so the gate's clock input is tapped one
+# level up the tree: from the net that drives the buffer that drives that
+# leaf buffer's own input. Leaves behind clock gates are never taken.
 proc leaf_nets {root} {
     set block [ord::get_db_block]
     set leaves {}
@@ -86,6 +90,7 @@ proc driver_of_net {net} {
 set db [ord::get_db]
 set memory_buffer [$db findMaster BUFx6f_ASAP7_75t_L]
 set channel [open $reports/6_memory_clocks.txt w]
+set memory_taps {}
 foreach memory $memories {
     set root [dict get $memory_roots [$memory getName]]
     set pin [$memory findITerm clk]
@@ -108,21 +113,100 @@ foreach memory $memories {
         error "cts: no buffered register leaf of $root for [$memory getName]"
     }
     set parent [[$best findITerm A] getNet]
+    set above [driver_of_net $parent]
+    if {$above eq "" || ![regexp {^(BUF|HB)} [[$above getMaster] getName]]} {
+        error "cts: the leaf of [$memory getName] has no buffer above it to tap"
+    }
+    set tap [[$above findITerm A] getNet]
+    # The buffers further up, whose outputs the balancing below may take
+    # instead.
+    set ladder [list $above]
+    set step $above
+    while {[llength $ladder] < 4} {
+        set step [driver_of_net [[$step findITerm A] getNet]]
+        if {$step eq "" || ![regexp {^(BUF|HB)} [[$step getMaster] getName]]} {
+            break
+        }
+        lappend ladder $step
+    }
+    if {[llength $ladder] < 2} {
+        error "cts: the tap of [$memory getName] is not driven by a buffer"
+    }
+    set gate [dict get $gates $memory]
+    [$gate findITerm CLK] connect $tap
+    set gated [[$gate findITerm GCLK] getNet]
     set name [string map {. _ [ _ ] _ \\ {}} [$memory getName]]
     set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$name]
     set net [odb::dbNet_create $block clknet_memory_$name]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
+    $gated setSigType CLOCK
+    $pin disconnect
+    [$buffer findITerm A] connect $gated
     [$buffer findITerm Y] connect $net
     $pin connect $net
-    # Just outside the pin edge of the mirrored macro, in its pin channel.
-    $buffer setLocation [expr {$x + 1500}] [expr {$y - 1000}]
+    # Just outside the pin edge of the mirrored macro, in its pin channel,
+    # with the gate beside it.
+    lassign $memory_buffer_offset dx dy
+    $buffer setLocation [expr {$x + $dx}] [expr {$y + $dy}]
     $buffer setPlacementStatus PLACED
-    puts $channel [format "%-48s %-28s %.1f um" [$memory getName] [$parent getName] [expr {$best_distance / 1000.0}]]
+    lassign $memory_gate_offset dx dy
+    $gate setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+    $gate setPlacementStatus PLACED
+    dict set memory_taps [$memory getName] [list $gate $buffer $ladder]
+    puts $channel [format "%-48s leaf %-26s first tap %-26s %.1f um" [$memory getName] [$parent getName] \
+        [$tap getName] [expr {$best_distance / 1000.0}]]
 }
-close $channel
 global_connect
 detailed_placement
+
+# BALANCING THE MEMORY PINS
+# A memory's pin must be clocked with the registers that launch its inputs
+# and take its read data, not only near its own leaf, and the gate and its
+# buffer take longer than one level of the tree. So, with the tree's wires
+# estimated, each memory's delay from its tap to its pin is measured, and
+# its gate is moved to the output of whichever buffer up the tree (its
+# first tap, or up to two levels above it, or the level below) brings the
+# pin nearest the mean arrival at the slice's registers.
+proc pin_arrival {pin} {
+    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+proc register_mean {} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+        if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            set sum [expr {$sum + [pin_arrival $pin]}]
+            incr count
+        }
+    }
+    expr {$sum / $count}
+}
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+set target [register_mean]
+puts $channel [format "mean arrival at the registers (SS, placement wires): %.1f ps" $target]
+dict for {name taps} $memory_taps {
+    lassign $taps gate buffer ladder
+    set delay [expr {[pin_arrival [get_pins [$buffer getName]/Y]] - [pin_arrival [get_pins [[lindex $ladder 1] getName]/Y]]}]
+    set best_level 1
+    set best_error 1e9
+    set level 0
+    foreach step $ladder {
+        set estimate [expr {[pin_arrival [get_pins [$step getName]/Y]] + $delay}]
+        if {abs($estimate - $target) < $best_error} {
+            set best_error [expr {abs($estimate - $target)}]
+            set best_level $level
+            set best_estimate $estimate
+        }
+        incr level
+    }
+    set chosen [[[lindex $ladder $best_level] findITerm Y] getNet]
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $chosen
+    puts $channel [format "%-48s tap %-26s (%d buffers above the leaf's) pin about %.1f ps" $name \
+        [$chosen getName] [expr {$best_level + 1}] $best_estimate]
+}
+close $channel
 
 # CONSTRAINTS BEHIND THE TREE
 # Port delays now count from the mean arrival at the registers, which is

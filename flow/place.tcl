@@ -7,12 +7,29 @@ set_wires
 bar_cells
 set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
 
+# MEMORY CLOCK GATES
+# Each memory's clock gate goes into the macro's pin channel beside its
+# clock pin, where the clock tree step puts the buffer that it drives, and
+# stays there while the global placer pulls the enable's logic towards it.
+set gate_cells {}
+dict for {memory gate} [memory_gates] {
+    lassign [[$memory findITerm clk] getAvgXY] found x y
+    lassign $memory_gate_offset dx dy
+    $gate setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+    $gate setPlacementStatus FIRM
+    lappend gate_cells $gate
+}
+
 # GLOBAL PLACEMENT
 # Cells swell until the routes reach 90% of the capacity that global
 # routing leaves after its reserve.
 pad_cells
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
     -pad_left 1 -pad_right 1 -routability_target_rc_metric 0.9
+
+foreach gate $gate_cells {
+    $gate setPlacementStatus PLACED
+}
 
 # SCAN CHAINS
 stitch_chains $scan_plan
