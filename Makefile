@@ -525,8 +525,9 @@ early-top: $(TOP)/synth/netlist.v
 # SIGN-OFF
 # Both levels from the sources to GDS and their hand-off views, the
 # sign-off command on the slice and then on the top (whose levels check
-# reads the slice's run), and the project's own checks. Every part runs,
-# and the first failure is reported at the end.
+# reads the slice's run), the project's own checks, and the record of the
+# memories' paths. Every part runs, and the first failure is reported at
+# the end.
 OWN_CHECKS := check-macro check-floorplan-final check-clocks check-threshold check-flat check-cases \
 	check-cases-final check-flat-drop check-flat-drop-case scan-shift four-state
 FINAL_SIMS := SCAN_SLICE_NETLIST=$(SLICE)/final/rxe_slice.v SCAN_TOP_NETLIST=$(TOP)/final/rxe_top.v
@@ -550,6 +551,7 @@ signoff: platform
 	signoff run signoff/rxe_top.toml -j $(THREADS) $(TOP_SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) check-macro || status=1; \
 	$(MAKE) -k -j $(OWN_JOBS) $(filter-out check-macro,$(OWN_CHECKS)) $(FINAL_SIMS) || status=1; \
+	$(MAKE) memory-paths || status=1; \
 	exit $$status
 
 # CI
