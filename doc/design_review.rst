@@ -336,3 +336,68 @@ The runs named in the last column are recorded in "ECO of release 1.1".
        removal while the ECO repairs.
      - The ECO configuration's ``frozen`` check, and its goals of no cell
        moved or resized.
+
+Release 1.2
+-----------
+
+The plan of release 1.2 (the memories' clocks gated by their chip enables,
+both levels built anew with release 1.1's register in the source) was
+reviewed before the work began. Findings P1 to P3 are its failing cases,
+and the plan was fixed for each. The runs named in the last column are
+recorded in "Power recovery of release 1.2".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The locked set still held release 1.0's RTL and bench and the ECO's
+       limits: folding the ECO's RTL patch into the source fails the
+       ``lock`` check, removing the ECO's configuration removes a locked
+       file, and the workload would come from 1.0's bench.
+     - high
+     - The locked set holds the two levels' limits and release 1.1's bench
+       (1.0's bench with the ECO's bench patch applied); the RTL and the
+       ECO's limits left it. The bench is copied in first and equals the
+       ECO's patched copy byte for byte; the ECO's RTL and model patches
+       are then applied in a commit of their own.
+     - ``lock``, ``design`` and ``bench`` of ``rxe_top`` on the source with
+       1.1 folded in (25,544 bench cycles, as 1.1), and in CI.
+   * - P2
+     - The wrapper's ``ICGx1`` allows 46 fF and rises in about 330 ps into
+       one macro pin at SS against the tree's 60 ps bound; one gate for
+       several macros fails outright. The 1.1 tree script takes each
+       macro's clock net as a root and stops behind a gate ("no buffered
+       register leaf"). The gate's enable has a deadline about 50 ps
+       earlier than ``ce_in``'s.
+     - medium
+     - One gate a macro, driving the pin through a ``BUFx6f`` in the pin
+       channel; the tree step rewritten to take the gates off the tree,
+       tap each one level above 1.1's memory tap and then at the level
+       that brings the pin nearest the registers' mean arrival. 1.1's
+       slack into ``ce_in`` (at least 159.7 ps at SS) was read first and
+       left room, so the gate takes the chip enable itself and no earlier
+       enable is registered.
+     - The gate's enable slack at SS after the tree and after routing
+       (``make memory-paths``); the sign-off ``electrical``, ``clocks`` and
+       ``slack`` checks of ``rxe_slice``.
+   * - P3
+     - The one-cycle reads end at more registers than the read holds:
+       ``u_writer.wr_data`` takes the second staging row straight from the
+       macros, and the cache read reaches ``u_scatter`` through the length
+       clip. A gate on the macro branch alone adds its delay to the macro
+       pins against all of them.
+     - medium
+     - Every endpoint of the reads is named in the plan (``hold_low``,
+       ``hold_high``, ``u_writer.wr_data``, ``u_scatter.next_length`` and
+       ``next_address``, the cache heads' ``stored_length`` and
+       ``stored_address``); the tree's tap is chosen to balance the macro
+       pins against the registers, and each path is recorded before and
+       after.
+     - The slice's sign-off ``slack`` at SS and FF, and the record of the
+       memories' paths before and after (``make memory-paths``).

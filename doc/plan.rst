@@ -704,6 +704,67 @@ idle queue while the reset is asserted. The minimum reset widths in the
 interface specification, Resets, leave enough synchronized reset cycles for
 every gated register to see a clock edge.
 
+Memory clock gates (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.1 the six macros of a slice were clocked on every cycle. The
+kit's Liberty charges a macro's clock pin on every rising and every falling
+edge, whether ``ce_in`` is high or not, about 2.69 mW a macro at 1 GHz and
+TT, while the workload enables the staging macros in 1.07% of cycles and
+the cache macros in 1.24%. Release 1.2 gates each macro's clock with its
+chip enable.
+
+* **One gate a macro**, in the SRAM wrappers (``rxe_sram_256x64``,
+  ``rxe_sram_128x64``): ``rxe_clock_gate`` with the enable that drives
+  ``ce_in``, so the gate is open in exactly the cycles in which the macro is
+  enabled. ``ce_in`` stays connected and still qualifies every access. No
+  earlier or registered enable is used, so no proof that it covers
+  ``ce_in`` is needed. The memory has no state that a reset must clear, so
+  its gate's enable does not include the reset, unlike the register banks'.
+* **A clock buffer after the gate.** The wrapper's ``ICGx1`` cannot drive
+  a macro's clock pin (25 fF) within the tree's 60 ps slew bound at SS: it
+  rises in about 330 ps into 23 fF (the kit's SS Liberty, 20 ps input
+  slew). The strongest gate, ``ICGx8DC``, rises in about 46 ps into 23 fF
+  and would pass the bound only narrowly once the pin's wire and a real
+  input slew are added, at 2.7 times the area. Each ``ICGx1`` therefore
+  drives one ``BUFx6f`` next to the macro's pin, the buffer that 1.1's tree
+  put there, so the gate sees one buffer input and the buffer keeps 1.1's
+  slew at the pin. One gate for several macros fails outright (100 fF of
+  staging pins over 68 um), so there is one a macro.
+* **Shift mode.** The gate's test enable is ``scan_en``, as for the
+  register banks: in shift the gate is open and the macro sees the clock as
+  it did in 1.1. The macros are not in the scan chains, so this changes no
+  chain; the shift-mode timing and the scan shift simulation run as before.
+* **Placement.** The placement script finds each gate by query, as the cell
+  that drives the macro's clock pin, and holds it in the macro's pin
+  channel beside the clock pin during global placement, so that the enable's
+  logic is pulled towards it.
+* **Clock tree.** The tree step takes the gates' clock inputs off the tree
+  before building it. Afterwards it puts the clock buffer between each gate
+  and its macro, and taps the gate from the tree above the leaf buffer
+  nearest the macro's pin: first one level above 1.1's memory tap, then,
+  with the tree's wires estimated, at whichever of the four levels above
+  that leaf brings the pin nearest the mean clock arrival at the slice's
+  registers. This keeps the macro pins balanced against the registers that
+  launch their inputs and against every register that takes their read
+  data, so the gate does not add its delay to the macro branch alone.
+* **Paths.** The gate's enable must arrive one gate and one buffer earlier
+  than ``ce_in`` and meet the gate's own setup (55 to 71 ps, against 50 ps
+  at ``ce_in``). In release 1.1 ``ce_in`` had at least 159.7 ps of slack at
+  SS, ``we_in`` 171.6 ps and ``addr_in`` 48.0 ps, enough for the gate. The
+  endpoints of the one-cycle reads are the staging read holds
+  ``hold_low`` and ``hold_high``, ``u_writer.wr_data`` (which takes the
+  second row straight from the macros through the ``second_fresh`` select),
+  the ``u_scatter`` registers fed by the cache read through the length clip
+  (``next_length``, ``next_address``) and the cache's head registers
+  (``stored_length``, ``stored_address``). ``make memory-paths`` records
+  all of them, with the gate's enable and hold at the macro inputs; the
+  figures before and after are in the runs' power recovery record.
+
+The staging read stays one cycle and the block latency does not change.
+The slice's outline, pins and pin order, the macros' places and
+orientations, and the top's floorplan and pin order are those of 1.1.
+
 Crossings
 ~~~~~~~~~
 
