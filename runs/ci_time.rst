@@ -278,3 +278,25 @@ C9's layout build used 8 threads for its first 8 minutes. It passed in
 
 It stays within the 20 minutes beside that load; the 12 min 12 s above
 remain the figure of record.
+
+CI of release 1.2
+-----------------
+
+Release 1.2 drops the ECO's part: CI judges ``rxe_slice`` and ``rxe_top``
+as for release 1.0, in three parts (the top's sign-off part 8 threads, the
+slice's 3, the flow's 3). ``.ci/run`` ran whole on a clean clone of commit
+``4a9f1e0`` (the build inputs of release 1.2) under ``env -i`` with an empty
+HOME and an empty build folder, at lowered priority (``nice -n 10``) while
+the release run C10 used 8 threads on the same machine. It passed in
+13 min 49 s (829 s, from the shell's clock):
+
+.. code-block:: text
+
+   ci-flow            PASS   299 s  build/ci/ci-flow.log
+   ci-signoff-slice   PASS   423 s  build/ci/ci-signoff-slice.log
+   ci-signoff-top     PASS   826 s  build/ci/ci-signoff-top.log
+
+The top's part (its mutants) sets the time. In that clone, outside this
+checkout's folder, the ``lock`` check had no locked set to compare and was
+not applicable; it passes on this checkout. The run was not repeated on an
+idle machine.
