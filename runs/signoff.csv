@@ -2,34 +2,34 @@ name,figure,value
 rxe_slice,bench_cycles,25544
 rxe_slice,bench_small_latency_cycles,11
 rxe_slice,bench_write_beats_per_kcycle,940
-rxe_slice,cell_area_um2,8716.1
+rxe_slice,cell_area_um2,8684.11
 rxe_slice,core_area_um2,20948.8
 rxe_slice,die_area_um2,21310.1
 rxe_slice,excepted_endpoints,0
 rxe_slice,exceptions,2
-rxe_slice,hold_slack_ns,0.009663
+rxe_slice,hold_slack_ns,0.010129
 rxe_slice,period_ns,1
-rxe_slice,power_mw,43.285
-rxe_slice,setup_slack_ns,0.029161
-rxe_slice,synth_cells,39313
-rxe_slice,timed_endpoints,54910
-rxe_slice,wire_length_um,596791
+rxe_slice,power_mw,27.4146
+rxe_slice,setup_slack_ns,0.02655
+rxe_slice,synth_cells,39793
+rxe_slice,timed_endpoints,54922
+rxe_slice,wire_length_um,612381
 rxe_top,bench_cycles,25544
 rxe_top,bench_small_latency_cycles,11
 rxe_top,bench_write_beats_per_kcycle,940
-rxe_top,cell_area_um2,8610.47
+rxe_top,cell_area_um2,8711.68
 rxe_top,core_area_um2,224654
 rxe_top,die_area_um2,225694
 rxe_top,excepted_endpoints,352
 rxe_top,exceptions,12
-rxe_top,hold_slack_ns,0.009697
+rxe_top,hold_slack_ns,0.006653
 rxe_top,max_delays_ns,1
 rxe_top,period_ns,1
-rxe_top,power_mw,376.1
-rxe_top,setup_slack_ns,0.056867
-rxe_top,synth_cells,25708
-rxe_top,timed_endpoints,58111
-rxe_top,wire_length_um,1.38562e+06
+rxe_top,power_mw,248.965
+rxe_top,setup_slack_ns,0.04825
+rxe_top,synth_cells,25803
+rxe_top,timed_endpoints,58181
+rxe_top,wire_length_um,1.37288e+06
 rxe_top_eco,bench_cycles,25544
 rxe_top_eco,bench_small_latency_cycles,11
 rxe_top_eco,bench_write_beats_per_kcycle,940
