@@ -10,25 +10,24 @@ are specified in the interface specification, and the floorplan, clocking
 and budgets are derived in the plan. These notes give what the chip and the
 neighbouring blocks need from us and owe us.
 
-Release 1.1 is commit 7032371. It adds the top register
-``WRITE_ATTRIBUTES``, whose fields drive ``axi_awcache`` and ``axi_awprot``
-(interface specification, Registers), as a functional ECO on the routed top
-of release 1.0, so the top handed over is the ECO's. Its release run C8
-(``make signoff`` on a clean checkout of 7032371: slice SIGNOFF PASS, the
-ECO's top SIGNOFF OPEN on ``ir`` alone) built the views described here.
-The release runs C9 rebuilt them with the same checksums; there the slice's
-``signoff run --release`` passed and the ECO top's failed on the two ``ir``
-rows alone.
-The ECO keeps the placement, pins, pin order and outline of every 1.0 cell
-of the top (the sign-off ``frozen`` check), and the slice is the slice of
-release 1.0 to the last bit.
+Release 1.2 is commit b3b81b1. It gates each memory's clock with its chip
+enable (plan, Memory clock gates), which takes a slice from 43.3 mW to
+27.4 mW and the engine from 376.1 mW to 249.0 mW at the workload, and it
+builds both levels anew from the source, which now holds release 1.1's
+register ``WRITE_ATTRIBUTES`` (interface specification, Registers). The
+slice's outline, pins and pin order (its LEF is unchanged), the macros'
+places and the top's floorplan and pin order are those of release 1.1. Its
+release run C10 (``make signoff`` on a clean checkout of b3b81b1: slice
+SIGNOFF PASS, top SIGNOFF OPEN on ``ir`` alone) built the views described
+here; the release runs C11 judged them with ``signoff run --release``.
 
-Figures that depend on a layout name the run that gave them. Most come from
-the closing run C6 of release 1.0 (commit d9211b5), whose release run C7
-(commit df74998) repeated every one of them. The ECO changes none of them
-but those that name C8, which C8 measured on the ECO's top. Each table
+Figures that depend on a layout name the run that gave them. Those of the
+outline, pins and floorplan come from the closing run C6 of release 1.0
+(commit d9211b5) and hold unchanged in C10 (the own floorplan and pin order
+checks and the unchanged slice LEF); the rest come from C10. Each table
 below gives its run in a column, so a new closing run changes the tables
-and nothing else.
+and nothing else. Release 1.1 (commit 7032371, runs C8 and C9) and release
+1.0 (commit df74998, run C7) stay buildable from their commits.
 
 Outline and pins
 ----------------
@@ -214,7 +213,7 @@ contacts, the same in both columns), so the drop along its M6 straps counts
 in its own share. Every memory draws its Liberty power plus 3 mW, as the
 sign-off command takes it. The sign-off command feeds each slice's whole
 power at one node of the top's grid, so the own flat analysis
-(``check-flat-drop``, and ``check-flat-drop-eco`` on the ECO's top) solves the whole engine at once, with every slice's
+(``check-flat-drop``) solves the whole engine at once, with every slice's
 cells and supply wires in place, and holds the worst cell to 3% and the
 top's grid at the slice contacts to 2%.
 
@@ -226,25 +225,26 @@ top's grid at the slice contacts to 2%.
      - Limit
      - Run
    * - Slice static drop, ideal contacts
-     - ``VDD`` 0.86% (6.0 mV), ``VSS`` 0.71% (5.0 mV)
+     - ``VDD`` 0.47% (3.3 mV), ``VSS`` 0.39% (2.7 mV)
      - 1%
-     - C6
+     - C10
    * - Whole engine flat, worst cell
-     - ``VDD`` 2.66% (18.6 mV), ``VSS`` 2.28% (16.0 mV)
+     - ``VDD`` 1.48% (10.4 mV), ``VSS`` 1.28% (8.9 mV)
      - 3%
-     - C8, own flat drop of the ECO's top
+     - C10, own flat drop
    * - Whole engine flat, top's grid at the slice contacts
-     - ``VDD`` 1.87% (13.1 mV), ``VSS`` 1.77% (12.4 mV)
+     - ``VDD`` 1.05% (7.3 mV), ``VSS`` 0.99% (6.9 mV)
      - 2%
-     - C8, own flat drop of the ECO's top
+     - C10, own flat drop
    * - Top static drop in the sign-off command, at each slice's feed node
-     - ``VDD`` 4.43% (31.0 mV), ``VSS`` 3.17% (22.2 mV)
+     - ``VDD`` 2.80% (19.6 mV), ``VSS`` 2.015% (14.1 mV)
      - 2%
-     - C8 (open item)
+     - C10 (open item)
    * - Power, workload at TT
-     - engine 376.12 mW, one slice 43.29 mW
+     - engine 248.96 mW, one slice 27.42 mW (release 1.1: 376.12 and
+       43.29 mW)
      -
-     - C8
+     - C10
 
 Clocks
 ------
@@ -273,29 +273,33 @@ outside delays in Port budgets.
      - Skew (SS)
      - Run
    * - ``core_clk``, top
-     - 542.0 ps
-     - 408.9 ps
-     - 334.0 ps
-     - 54.5 ps over all registers, 13.8 ps over the port registers
-     - C6
+     - 563.3 ps
+     - 430.9 ps
+     - 356.6 ps
+     - 42.1 ps over all registers, 23.8 ps over the port registers
+     - C10
    * - ``cfg_clk``, top
-     - 188.1 ps
-     - 145.1 ps
-     - 121.0 ps
-     - 2.0 ps over the port registers
-     - C6
+     - 215.3 ps
+     - 162.7 ps
+     - 132.8 ps
+     - 1.5 ps over the port registers
+     - C10
    * - ``core_clk``, slice on its own
-     - 299.4 ps
-     - 222.8 ps
-     - 180.4 ps
-     - 19.3 ps over all registers, 9.7 ps over the port registers
-     - C6
+     - 291.0 ps
+     - 219.6 ps
+     - 180.0 ps
+     - 8.0 ps over the port registers
+     - C10
 
 The top's insertion delay is the sign-off command's mean arrival at the
 top's own registers; the slice's is its own run's. The own clock check
-(``check-clocks``) finds each slice's registers within 9.2 ps of the top's
-mean at SS (the slices' clock pins at 234.7 to 247.1 ps, plus the slice's
-own 298.2 ps) and within 18.8 ps at FF (C6).
+(``check-clocks``) finds each slice's registers 25.4 to 41.7 ps before the
+top's mean at SS (the slices' clock pins at 227.0 to 243.3 ps, plus the
+slice's own 290.0 ps, against the top's 558.7 ps) and 7.8 to 18.9 ps before
+it at FF, within the 50 ps bar (C10). In release 1.0 they were within
+9.2 ps at SS (C6); the rebuilt slice tree is 8 ps faster and the top's
+16 ps slower. Flat timing across the hierarchy passes in both modes at SS
+and FF (C10).
 
 Resets
 ------
@@ -368,13 +372,13 @@ Neither level has a combinational path from an input to an output. Every
 functional port of the top is registered next to its pin, except the two
 AXI ready inputs, which drive the load enables of the AW and W output
 registers at the head of the AXI output stage's 5-entry queue. The top
-meets every port budget in the sign-off run of C8: the worst output
-setup is +114.2 ps at SS (``axi_wdata[453]``) and the worst output hold
-+39.7 ps at FF. Timed flat, with the engine's mean clock arrival over the
-slices' registers too, the host outputs keep +20.5 ps at SS (own flat
-timing, C8). The new AW registers drive ``axi_awcache`` and ``axi_awprot``
-through the port buffers of 1.0, with +139.6 ps of setup at SS and
-+29.7 ps of hold at FF on the ECO's own extraction (E1 and C8).
+meets every port budget in the sign-off run of C10: the worst output
+setup is +124.8 ps at SS (``axi_wdata[453]``) and the worst output hold
++46.3 ps at FF (``reg_rdata[15]``). Timed flat, with the engine's mean
+clock arrival over the slices' registers too, the worst setup path keeps
++17.1 ps at SS (own flat timing, C10). ``axi_awcache`` and ``axi_awprot``
+come from the AW output register, loaded with the address from
+``WRITE_ATTRIBUTES``.
 
 Scan
 ----
@@ -393,16 +397,15 @@ chain ``k`` of slice ``s``.
    * - 0 to 31 (four in each slice)
      - ``core_clk``
      - 3,293 flops each
-     - C6
+     - C10
    * - 32 to 35 (top)
      - ``core_clk``
-     - 2,827, 2,820, 2,820 and 2,826 flops (the ECO's 14 registers in
-       chains 32 and 35)
-     - C8
+     - 2,824, 2,823, 2,823 and 2,823 flops
+     - C10
    * - 36 (top)
      - ``cfg_clk``
      - 95 flops
-     - C6
+     - C10
 
 To shift, the tester holds ``test_mode`` and ``scan_en`` at 1 and both
 resets released at 1, and runs both clocks at 100 MHz. ``test_mode`` takes
@@ -410,7 +413,9 @@ the reset synchronizers out of the reset path, so the resets act directly
 in scan test. A load takes as many cycles as the longest chain, 3,293 cycles
 (32.9 us). The scan pins are timed in the ``shift`` mode with 400 ps outside
 delays. The own scan shift simulation passes a pattern through every chain
-of the final netlists of C8, with the chain report that the ECO writes.
+of the final netlists of C10. The memories' clock gates are open in shift
+(their test enable is ``scan_en``), so the macros see the clock there as in
+release 1.1; they are on no chain.
 
 Memories
 --------
@@ -449,6 +454,13 @@ level.
   registered.
 * The macros' simulation models are the project's own, because the kit's
   256x64 model ORs writes and its 128x64 model is an empty stub.
+* Since release 1.2 each macro's clock comes through a clock gate of its
+  own, enabled by the macro's chip enable, and a clock buffer beside its
+  clock pin (plan, Memory clock gates). An idle macro sees no clock edge;
+  the macro's Liberty charges its clock pin on every edge it sees, which
+  is what the gate saves. A chip that replaces the macros with their own
+  layouts keeps the gates: the memory needs no clock in a cycle in which
+  ``ce_in`` is low.
 
 Views
 -----
@@ -482,8 +494,9 @@ their views into ``build/handoff/``. None of these views is committed.
      - the commit the views were copied from (one for both levels)
 
 The kit gives one extraction corner, so one SPEF serves SS, TT and FF
-alike. The sign-off runs extract 250.96 pF of wire at every corner at the
-ECO's top and 110.19 pF in the slice (C8; 250.02 pF at the 1.0 top in C6).
+alike. The nets of the hand-off SPEF sum to 263.13 pF at the top and
+121.89 pF in the slice (C10, the total of each net in the SPEF; the same
+sum gives 117.96 pF on release 1.1's slice).
 
 Before it ends, ``make handoff`` checks the folder as an integrator would,
 and each check first fails on a bad input kept in ``tests/cases/``:
@@ -499,8 +512,8 @@ The top of the release is built on exactly the slice's released views and
 GDS. Its floorplan and clock tree read the slice's LEF and Liberty, its GDS
 merges the slice's GDS, and ``make handoff`` copies those same files into
 ``build/handoff/rxe_slice/``. The sign-off command's ``levels`` check ties
-the two levels. In C8 it passed for the ECO's top on the slice's own whole
-run of C8, which passed on the same GDS and RTL, and the slice files in the
+the two levels. In C10 it passed for the top on the slice's own whole run
+of C10, which passed on the same GDS and RTL, and the slice files in the
 top's inputs are those of the hand-off.
 
 .. list-table::
@@ -510,14 +523,14 @@ top's inputs are those of the hand-off.
      - SHA-256, first 16 digits
      - Run
    * - ``rxe_slice.gds``
-     - af67408b92bd42bf
-     - C6, C7 and C8
+     - 191c3b0515d506a9 (release 1.1: af67408b92bd42bf)
+     - C10
    * - ``rxe_slice.lef``
-     - d2ad58be0facc422
-     - C6, C7 and C8
+     - d2ad58be0facc422 (unchanged since release 1.0)
+     - C6 to C10
    * - ``rxe_slice_SS.lib``
-     - 7485c83e09a7d61f
-     - C6, C7 and C8
+     - a72b795d2138fffe (release 1.1: 7485c83e09a7d61f)
+     - C10
 
 Neighbouring blocks
 -------------------
@@ -638,17 +651,18 @@ Open items
        transport block, the descriptor fetcher and the host interface block
      - not given
      -
-   * - The top is not signed off. The release run of the ECO's top
-       (``signoff run --release``) fails on the two ``ir`` rows below and
-       passes every other check; the slice's release run passes. Release
-       1.0's top failed its release run on the same two rows (C7).
-     - see "ECO of release 1.1", Release runs
-     - C9
+   * - The top is not signed off. The release run of the top
+       (``signoff run --release``) fails on the two ``ir`` rows below; the
+       slice's release run passes. Releases 1.0 and 1.1 failed their top
+       release runs on the same two rows (C7, C9).
+     - see "Power recovery of release 1.2"
+     - C11
    * - Top static drop at the node where the command feeds each slice's
        whole power into the top's grid. The own flat analysis stands in
        for it and passes.
-     - ``VDD`` 4.43% (31.0 mV), ``VSS`` 3.17% (22.2 mV) against 2%
-     - C8
+     - ``VDD`` 2.80% (19.6 mV), ``VSS`` 2.015% (14.1 mV) against 2%
+       (release 1.1: 4.43% and 3.17%)
+     - C10
    * - The memories' timing is typical only, so timing through them is an
        estimate at every corner, and chip assembly must place the memories'
        own layouts in the 48 empty cells.
@@ -656,10 +670,10 @@ Open items
      -
    * - One SPEF for every corner, because the kit gives one extraction
        corner.
-     - 250.96 pF of top wire at SS, TT and FF
-     - C8
+     - 263.13 pF of top nets at SS, TT and FF
+     - C10
    * - Both levels are larger than planned (the plan, Levels). The top's own
        count is locked at a ceiling of 28,000.
-     - slice 39,313 cells (plan 28,000), top 25,803 (plan 14,000), engine
-       340,250 synthesized and 494,868 placed (plan 238,000)
-     - C8
+     - slice 39,793 cells (plan 28,000), top 25,803 (plan 14,000), engine
+       344,147 synthesized and 496,340 placed (plan 238,000)
+     - C10

@@ -467,6 +467,56 @@ detailed router's count. Area is the placed design area with the memories
      - 0
      - 179,103
      - ECO of release 1.1
+   * - G0
+     - slice, release 1.1 rebuilt at commit 9d0ab6a (same GDS as C8)
+     - routed; sign-off ``power`` alone, 43.285 mW
+     - +29.2 (SS), C8's (same GDS)
+     - 0
+     - +31.1 (SS), +9.7 (FF), C8's
+     - 382
+     - 0
+     - 12,331
+     - Power recovery of release 1.2
+   * - G1
+     - slice, memory clocks gated, gate tapped one level above 1.1's tap
+     - routed (development build, only the memories' paths kept)
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - Power recovery of release 1.2
+   * - G2
+     - slice, gated, tap chosen by the balancing step (commit d3d9d72)
+     - sign-off, every check passing but ``record`` (1.1's figures); 27.415 mW
+     - +26.6 (SS)
+     - 0
+     - +30.5 (SS), +10.1 (FF)
+     - 1,184
+     - 0
+     - 12,299
+     - Power recovery of release 1.2
+   * - C10 slice
+     - release run of 1.2, clean checkout of commit b3b81b1, same GDS as G2
+     - sign-off, SIGNOFF PASS (recorded); 27.415 mW
+     - +26.6 (SS)
+     - 0
+     - +30.5 (SS), +10.1 (FF)
+     - 1,184
+     - 0
+     - 12,299
+     - Power recovery of release 1.2
+   * - C10 top
+     - release run of 1.2, top built anew from the source with 1.1's register, on C10's slice
+     - sign-off, SIGNOFF OPEN (ir pending, VDD 2.80%, VSS 2.015%); 248.96 mW
+     - +48.3 (SS)
+     - 0
+     - +37.9 (SS), +6.7 (FF)
+     - 129
+     - 0
+     - 179,382
+     - Power recovery of release 1.2
 
 The first synthesis of the slice, which set the slice's outline, is in
 "Slice outline from the first synthesis", and the early sign-off runs of the

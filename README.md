@@ -11,142 +11,160 @@ slices (`rxe_slice`, four `fakeram_256x64` staging macros and two
 `fakeram7_128x64` cache macros each) under a shared top (`rxe_top`), on ASAP7
 at 1.0 GHz.
 
-![Routed top of release 1.1 (release run C8): eight slices beside the spine, north band with the ports](doc/images/rxe_top_eco.png)
+![Routed top of release 1.2 (release run C10): eight slices beside the spine, north band with the ports](doc/images/rxe_top.png)
+
+![Routed slice of release 1.2 (release run C10): four staging and two cache macros at the west end, their clock gates and buffers in the pin channels](doc/images/rxe_slice.png)
 
 Staging is banked as four `fakeram_256x64` side by side, enabled together with
 one address, so the withdrawn 256x128 shape is replaced without a bank select
 and the staging read stays one cycle.
 
-**Status.** Release 1.1 is commit `7032371`. Later commits add its record
+**Status.** Release 1.2 is commit `b3b81b1`. Later commits add its record
 (`runs/signoff.csv`) and change only documents, so every view of the release
-rebuilds from that commit. Release 1.1 adds the top register
-`WRITE_ATTRIBUTES` (0x0008), whose fields drive `axi_awcache` and
-`axi_awprot` through the AW output register. Release 1.0 drove them as
-constants, Secure and Non-cacheable, which an engine behind a TrustZone or an
-I/O-coherent interconnect cannot use. The register resets to 1.0's values.
-The change is a functional ECO on the routed top of release 1.0
-(`eco/`): the slice, the floorplan and every cell of the 1.0 top keep their
-place, routing and closure, and the sign-off `frozen` check confirms it.
+rebuilds from that commit. Release 1.2 gates each memory's clock with its
+chip enable. In release 1.1 the six macros of a slice were clocked on every
+cycle, and the kit's Liberty charges a macro's clock pin on every edge
+whether the macro is enabled or not: 16.1 mW of a slice's 43.3 mW, while the
+workload enables the macros in about 1% of cycles. Each macro now has a
+clock gate of its own, enabled by the signal that drives its `ce_in`, and a
+clock buffer between gate and pin (plan, Memory clock gates). Release 1.1's
+register `WRITE_ATTRIBUTES` is now in the source, so both levels are built
+anew from RTL; the slice's outline, pins and pin order, the macros' places
+and the top's floorplan and pin order are those of 1.1.
 
-The release run C8 (`make signoff` on a clean checkout of `7032371`) gave
-SIGNOFF PASS for the slice, with the figures and hand-off checksums of
-release 1.0, and SIGNOFF OPEN for the ECO's top (`rxe_top_eco`): every check
-passes but `ir`, whose two rows stand in `signoff/pending` as limits of the
-sign-off command, which feeds each slice's whole power into the top's grid at
-one node. The project's own flat drop analysis of the whole engine stands in
-for them and meets the 3% per rail and the top's 2% at the slice contacts.
-**The top is therefore not signed off.** The release runs C9, on every level
-rebuilt from a clean checkout of `90420a1` with C8's checksums, gave SIGNOFF
-PASS for the slice and SIGNOFF FAIL for the ECO's top on those two rows
-alone, with every other check passing and every figure equal to C8's
-record (`runs/eco.rst`, Release runs). `make signoff` rebuilds the 1.0 top
-as the ECO's start but does not sign it off (`TOP_1_0_SIGNOFF=1` adds that
-run).
+The release run C10 (`make signoff` on a clean checkout of `b3b81b1`) gave
+SIGNOFF PASS for the slice and SIGNOFF OPEN for the top: every check of the
+top passes but `ir`, whose two rows stand in `signoff/pending` as limits of
+the sign-off command, which feeds each slice's whole power into the top's
+grid at one node. With the slices' power down from 43.3 to 27.4 mW that
+node now reads VDD 2.80% and VSS 2.015% against the top's 2% (4.43% and
+3.17% in 1.1); the project's own flat drop analysis of the whole engine
+stands in for them and gives 1.48% at the worst cell and 1.05% at the slice
+contacts (3% and 2%). **The top is therefore not signed off.** The release
+runs C11 (`signoff run --release` on each level, on the build of C10 with
+its record) are in `runs/power_recovery.rst`: «C11_SUMMARY».
 
-Release 1.0 is commit `df74998` and stays buildable: `git checkout df74998`
-and `make signoff` rebuild and judge it as its release run C7 did. At the
-present commit, `make final-top` still rebuilds the 1.0 top exactly from its
-unchanged RTL, flow and constraints.
+Release 1.1 is commit `7032371` (a functional ECO on the routed top of
+release 1.0, recorded in `runs/eco.rst`) and release 1.0 is commit
+`df74998`. Each stays buildable: `git checkout 7032371` (or `df74998`) and
+`make signoff` rebuild and judge it as its release run did (C8, C7).
+
+## Power, release 1.1 and 1.2
+
+The sign-off command's `power` check at TT on the locked bench's `workload`
+run. Each slice's figure includes the specification's 3 mW a macro for IR
+analysis (18 mW), which the command adds.
+
+| Figure | Release 1.1 (C8) | Release 1.2 (C10) | Change |
+|---|---|---|---|
+| Slice, sign-off `power_mw` | 43.29 mW | 27.42 mW | -15.87 mW |
+| Slice, the six macros' dynamic power | 16.15 mW | 0.19 mW | -15.96 mW |
+| Slice, clock network | 2.31 mW | 2.45 mW | +0.14 mW |
+| Slice, other flops, logic, leakage | 6.82 mW | 6.77 mW | -0.05 mW |
+| Engine, sign-off `power_mw` | 376.1 mW | 248.96 mW | -127.1 mW |
+
+The slice's groups come from the sign-off power runs of G0 (1.1's slice
+rebuilt, same GDS as C8) and G2 (the same GDS as C10), split by
+`scripts/power_groups.py`; the enable duty, the paths before and after and
+what failed on the way are in `runs/power_recovery.rst`.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (see `runs/runs.rst`,
-`runs/eco.rst` and `runs/closure.rst`). C8 is `make signoff THREADS=8
-SIGNOFF_OPTIONS=--record` on a clean checkout of commit `7032371`; the own
-checks named below ran inside it, and `runs/signoff.csv` is its record. The
-slice's figures of C8 equal those of C6, the closing run of release 1.0.
+Figures come from the runs named in the last column (see `runs/runs.rst`
+and `runs/power_recovery.rst`). C10 is `make signoff THREADS=8
+SIGNOFF_OPTIONS=--record` on a clean checkout of commit `b3b81b1`; the own
+checks named below ran inside it, and `runs/signoff.csv` is its record.
 Figures that rest on the memories' typical-only timing views are estimates.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup, slice, SS 0.63 V 100 C | slack >= 0 at 1.0 GHz, 30 ps uncertainty, 5% OCV | +29.2 ps (func and shift) | C8 slice sign-off slack |
-| core_clk hold, slice, FF | slack >= 0 | +9.7 ps (+31.1 ps at SS) | C8 slice sign-off slack |
-| core_clk setup and hold, ECO top on the slice's views | slack >= 0 | setup +62.4 ps (SS), hold +9.7 ps (FF) | C8 top sign-off slack |
-| Flat timing across the hierarchy | setup and hold >= 0 | func SS +20.5 / +35.8; func FF +184.4 / +10.1; shift SS +506.0 / +35.8; shift FF +761.2 / +10.1 ps | C8, own flat timing of the ECO top |
-| Small-message latency, ingress to AXI | at most 13 cycles | 11 edges from the edge that takes the beat, on RTL and on the final netlists of the slice and the ECO top | C8 bench and gatesim `latency` |
-| Sustained write throughput | at least 900 W beats per 1,000 cycles | 940 (11,284 in 12,000 cycles), on RTL and on the final netlists of the slice and the ECO top | C8 bench and gatesim `workload` |
-| Port register skew | at most 50 ps | slice 9.7 ps, top 13.5 ps (core_clk, SS) | C8 sign-off clocks |
-| SLVT share | at most 32% of cells | slice 2.0% of 54,411, top 4.9% of 59,580 | C8, own threshold check |
-| Outline | slice at most 21,330 um2, top at most 225,900 um2 | slice 21,310 um2 (250.56 x 85.05 um), top 225,694 um2 (562.14 x 401.49 um) | C8 sign-off goals |
-| Starting utilization, slice | 52% | 52.5% (cells 7,467 um2 and memories 3,531 um2 in 20,949 um2 of core, after scan) | C8, own floorplan check |
-| Static IR drop, slice share | at most 1% | VDD 0.86% (6.0 mV), VSS 0.71% (5.0 mV) | C8 slice sign-off ir |
-| Static IR drop, whole engine flat | at most 3% at a cell; top's grid at the slice contacts at most 2% | VDD 2.66% and 1.87%, VSS 2.28% and 1.77% | C8, own flat drop of the ECO top |
-| Static IR drop, top, sign-off command | at most 2% | **VDD 4.43% (31.0 mV), VSS 3.17% (22.2 mV) at the one node where each slice's power enters**; pending as a limit of the command | C8 ECO top sign-off ir |
-| Power, workload at TT | none | slice 43.29 mW, engine 376.12 mW | C8 sign-off power |
-| Slice cells | plan estimate 28,000 | 39,313 synthesized (13,172 flops) at four queues; 54,411 placed | C8 sign-off size and placement |
-| Top's own cells | plan estimate 14,000; ceiling 28,000 | 25,803 synthesized (11,388 flops); 59,580 placed with buffers, clock tree and taps | C8 sign-off size and placement |
-| Engine cells, all levels | plan estimate 238,000 | 340,250 synthesized, 494,868 placed | C8 (top plus eight slices) |
-| Routing, LVS and DRC | clean, no class beyond a stock block's | clean at both levels | C8 sign-off routing, lvs, drc |
-| Withdrawn 256x128 shape | in no netlist, LEF, DEF or GDS | absent from the 229 files of the build, the 194 of the ECO's check and the 20 of the hand-off | C8, own `check-macro`, `check-macro-eco` and `make handoff` |
-| Scan chains | every flop, one clock domain a chain | slice 4 chains, 13,172 flops; top 37 chains, 116,764 flops with the slices' | C8, own scan shift simulation of the ECO top |
-| Coverage | 90% of lines and branches | ECO top: lines 99.59%, branches 98.86%; slice: 100%, 99.03% | C8 sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | ECO top 30 of 30, 20 of 20; slice 29 of 30, 20 of 20 | C8 sign-off mutants |
-| CI time | 20 minutes | 12 min 12 s for `.ci/run` on a clean clone, beside a sign-off run; 14 min 32 s at lowered priority beside a layout build | CI `106e35f`; CI `90420a1` (`runs/ci_time.rst`) |
-
-### The ECO of release 1.1
-
-| Figure | Goal | C8 |
-|---|---|---|
-| Cells added | at most 120 | 95 (65 of the change, 30 repair buffers) |
-| Cells removed | at most 1 | 1 (the tie cell that the change freed) |
-| Cells moved, cells resized | 0 | 0, 0 |
-| Nets rerouted | at most 400 | 266 |
-| Frozen placement, pins, pin order, outline | unchanged | unchanged |
-| Proof of the ECO netlist against the resynthesized patched RTL | equal | equal (`equiv`, 6 of 6) |
+| core_clk setup, slice, SS 0.63 V 100 C | slack >= 0 at 1.0 GHz, 30 ps uncertainty, 5% OCV | func +26.6 ps; shift +9,026.5 ps at its 10 ns period | C10 slice sign-off slack |
+| core_clk hold, slice | slack >= 0 | +10.1 ps at FF, +30.5 ps at SS (both modes) | C10 slice sign-off slack |
+| core_clk setup and hold, top on the slice's views | slack >= 0 | setup +48.3 ps (SS), hold +6.7 ps (FF), +37.9 ps (SS) | C10 top sign-off slack |
+| Flat timing across the hierarchy | setup and hold >= 0 | func SS +17.1 / +26.5; func FF +193.9 / +10.5; shift SS +511.5 / +29.3; shift FF +777.6 / +10.5 ps | C10, own flat timing |
+| Small-message latency, ingress to AXI | at most 13 cycles | 11 edges from the edge that takes the beat, on RTL and on the final netlists of both levels | C10 bench and gatesim `latency` |
+| Sustained write throughput | at least 900 W beats per 1,000 cycles | 940, on RTL and on the final netlists of both levels; every bench cycle count equal to 1.1's (25,544) | C10 bench and gatesim `workload` |
+| Port register skew | at most 50 ps | slice 9.9 ps, top 23.8 ps (core_clk, worst corner) | C10 sign-off clocks |
+| SLVT share | at most 32% of cells | slice 1.6% of 54,392, top 4.5% of 61,204 | C10, own threshold check |
+| Outline | slice at most 21,330 um2, top at most 225,900 um2 | slice 21,310 um2 (250.56 x 85.05 um), top 225,694 um2 (562.14 x 401.49 um), as 1.1 | C10 sign-off goals |
+| Starting utilization, slice | 52% | 52.7% (cells 7,498 um2 and memories 3,531 um2 in 20,949 um2 of core, after scan) | C10, own floorplan check |
+| Static IR drop, slice share | at most 1% | VDD 0.47% (3.3 mV), VSS 0.39% (2.7 mV) | C10 slice sign-off ir |
+| Static IR drop, whole engine flat | at most 3% at a cell; top's grid at the slice contacts at most 2% | VDD 1.48% and 1.05%, VSS 1.28% and 0.99% | C10, own flat drop |
+| Static IR drop, top, sign-off command | at most 2% | **VDD 2.80% (19.6 mV) at `u_slice_7`, VSS 2.015% (14.1 mV) at `u_slice_0`, at the one node where each slice's power enters**; pending as a limit of the command | C10 top sign-off ir |
+| Power, workload at TT (goals of release 1.2) | slice at most 30.0 mW, engine at most 270 mW | slice 27.42 mW, engine 248.96 mW | C10 sign-off power and goals |
+| Slice cells | plan estimate 28,000 | 39,793 synthesized (13,172 flops) at four queues; 54,392 placed | C10 sign-off size, own threshold check |
+| Top's own cells | plan estimate 14,000; ceiling 28,000 | 25,803 synthesized; 61,204 placed with buffers, clock tree and taps | C10 sign-off size, own threshold check |
+| Engine cells, all levels | plan estimate 238,000 | 344,147 synthesized, 496,340 placed (and 48 macros) | C10 (top plus eight slices) |
+| Routing, LVS and DRC | clean, no class beyond a stock block's | clean at both levels | C10 sign-off routing, lvs, drc |
+| Withdrawn 256x128 shape | in no netlist, LEF, DEF or GDS | absent from the 230 files of the build and the 20 of the hand-off | C10, own `check-macro` and `make handoff` |
+| Scan chains | every flop, one clock domain a chain | slice 4 chains, 13,172 flops; top 37 chains, 116,764 flops with the slices' | C10, own scan shift simulation |
+| Coverage | 90% of lines and branches | top: lines 99.59%, branches 98.86%; slice: 100%, 99.03% | C10 sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30, 20 of 20; slice 29 of 30, 20 of 20 | C10 sign-off mutants |
+| CI time | 20 minutes | 13 min 49 s for `.ci/run` on a clean clone, beside the release run | CI `4a9f1e0` (`runs/ci_time.rst`) |
 
 ## Closed
 
-- Release 1.1: the AXI write attributes come from `WRITE_ATTRIBUTES`,
-  loaded with the address into the AW output register, so they hold still
-  while an AW waits. The interface specification states the register and
-  its rule at the AWVALID edge, and the design review's findings E1 to E7
-  on the change's plan are fixed (`doc/design_review.rst`).
-- The change is made on the routed top of release 1.0: RTL, bench and
-  model patches in `eco/` applied to a copy under `build/`, and the layout
-  stage `eco/layout.tcl`, which locks every 1.0 cell, adds 65 hand-written
-  cells, stitches the 14 new scan flops into chains 32 and 35, repairs the
-  new and touched nets alone and routes them (`runs/eco.rst`).
-- The ECO's own sign-off configuration (`signoff/rxe_top_eco.toml`, with the
-  specification's limits) passes every check but `ir`, `frozen` and its size
-  goals included, on exactly the slice views and GDS of release 1.0.
-- The patched bench checks the register's reset value and read-back, six
-  writes under AW back-pressure with all three cases of the rule, the
-  register after each reset alone, and every AW's attributes. Coverage and
-  mutants pass on the patched copy; no mutant survives.
-- The own checks pass on the ECO's top: flat timing in both modes at both
-  corners, flat drop, scan shift through every chain with the ECO's chain
-  report, the four-state run on the patched RTL, its netlist and the ECO's
-  layout, floorplan, pin order, clocks, threshold share and the
-  withdrawn-macro check. Each fails on its bad input, and the scan shift of
-  the ECO's top against the 1.0 stitching report fails as it must.
-- CI also judges the ECO's configuration (lock, design, bench, coverage,
-  mutants) and its early sign-off, and takes 12 min 12 s.
-- `make handoff` hands off the ECO's top with the slice of release 1.0, and
-  its checks pass.
-- Release 1.0's closed items stand (`runs/closure.rst`): both levels built
-  and judged from one clean checkout, the slice's release bars, the fixes of
-  C4's electrical and flat timing failures and of the M4.W.3 markers, the
-  flat drop analysis, reproducible builds and the north pin order file.
+- Release 1.2: each memory's clock is gated by its chip enable, one
+  `ICGx1` and one `BUFx6f` a macro; the enable is the chip enable itself,
+  so the gate is open in exactly the cycles in which `ce_in` is high, and
+  the gate is open in scan shift. The slice draws 27.42 mW against the goal
+  of 30.0 and 1.1's 43.29 (C10). The engine draws 248.96 mW
+  against the goal of 270 and 1.1's 376.1 (C10).
+- The layout scripts find the gates by query and place them in the macros'
+  pin channels; the clock tree step taps each gate from the tree and then
+  at the level that brings the macro pin nearest the registers' mean
+  arrival. The macro pins stay within 10 ps at SS and 15 ps at FF of every
+  register that takes their read data, the gate's enable keeps at least
+  +76.7 ps at SS, and hold at the macro inputs at FF is at least +36.8 ps
+  (1.1: +36.2 ps) (`runs/power_recovery.rst`).
+- Release 1.1 is in the source (RTL and model), the bench is 1.1's from
+  the locked set, `rxe_top`'s allow list drops `axi_awcache` and
+  `axi_awprot`, and the ECO's stage, configuration and patches left main;
+  `runs/eco.rst` stays as the record of 1.1. The design review's findings
+  P1 to P3 on the plan of 1.2 are fixed (`doc/design_review.rst`).
+- Every bench cycle count equals 1.1's (25,544 cycles, latency 11, 940 W
+  beats per 1,000 cycles) on RTL and on both final netlists (C10 `bench`
+  and `gatesim`).
+- CI judges `rxe_slice` and `rxe_top` as for release 1.0 and took 13 min
+  49 s on a clean clone of `4a9f1e0` beside the release run
+  (`runs/ci_time.rst`).
+- Release 1.0's and 1.1's closed items stand (`runs/closure.rst`,
+  `runs/eco.rst`).
 
 ## Open items
 
-- The top is not signed off: `signoff run --release` fails on the ECO's top
-  for the two `ir` rows below (C9). The slice's release run passes (C9).
+- The top is not signed off: its two `ir` rows stand open (C10), so its
+  release run fails on them (C11). The slice is signed off, and its release
+  run passes (C11).
 - Top IR drop in the sign-off command: only the node at which the command
-  feeds each slice's whole 43.3 mW exceeds the top's 2% (VDD 4.43% at
-  `u_slice_7`, VSS 3.17% at `u_slice_0`, C8, as for 1.0). The flat analysis
-  stands in for it and passes. The rows were tried again with the command's
-  version 1.6d in C9, on the ECO's top and on the 1.0 top, with the same
-  figures.
+  feeds each slice's whole power exceeds the top's 2% (VDD 2.80% at
+  `u_slice_7`, VSS 2.015% at `u_slice_0`, C10). Gating the memories' clocks
+  brought the slice from 43.3 to 27.4 mW and the node from 4.43% and 3.17%
+  down, but not under 2%. The flat analysis stands in for it and passes
+  with room (1.48% and 1.05% VDD, 1.28% and 0.99% VSS).
 - A top run of the sign-off command that finds no run of the slice in the
   slice's default folder counts the slices at no power, with only a note,
   and its `ir` then passes (0.80% in a try of C9). `make signoff` runs the
   slice first into that folder; a top run by hand needs the same order.
+- No bench run can see a memory clock gate that is held open: the macro
+  then works as in 1.1. The `mutants` check drew two mutants in the new
+  logic and both were caught (the gate's enable stuck at 0, its output
+  inverted), but a gate stuck open is a change that only power shows. One
+  such gate adds about 2.7 mW, which would put the slice at about 30.1 mW,
+  over its goal of 30.0 by a little; this was reasoned from the figures,
+  not run.
+- The tree step chooses each gate's tap from arrivals averaged over the two
+  corners that it loads (SS late and FF early). The result was measured at
+  each corner alone (within 10 ps at SS and 15 ps at FF of the read
+  registers), but the choice is not made per corner.
+- Hold at the top is +6.7 ps at FF (C10), less than 1.1's +9.7 ps, on a
+  path from the port `reg_wdata[27]` into the register port's input
+  register.
 - The flat analysis takes the bumps as ideal points and the memories as
-  loads spread over their supply pins. At the slice contacts it leaves
-  0.13 points (VDD) and 0.23 points (VSS) to the 2%.
+  loads spread over their supply pins.
 - The cell counts exceed the plan's estimates. The plan (Levels) gives the
-  measured sizes by unit.
+  measured sizes by unit. The gated slice synthesizes to 480 cells more
+  than 1.1's (39,793 against 39,313), six of them the gates.
 - The realigner's `a_complete` survivor of the slice's mutants changes only
   lanes whose strobe is low, which the specification leaves undefined, so
   no bench check can fairly see it.
@@ -162,27 +180,25 @@ Figures that rest on the memories' typical-only timing views are estimates.
 - `signoff run` in a clean clone outside this checkout's folder finds no
   locked limits to compare (its `lock` check is then not applicable); the
   `lock` check was run on this checkout and passes.
-- Weaknesses of the patched bench: no run cuts a register write of
-  `WRITE_ATTRIBUTES` by a reset; the in-flight case of the rule is reached
-  only while the `stalls` run holds W ready high for about 250 cycles; the
-  rule's edges rely on the bench's `cfg_clk` edges lying off the `core_clk`
-  grid; and a register that applied a write up to about 11 cycles late
-  would still pass, as the rule allows either value in that window. The
-  bench also checks the two fields while AWVALID is low in and just after
-  a core reset, which AXI does not ask.
-- None of the 50 mutants that the sign-off command drew fell in the new
-  logic. Eight hand-made faults of the new logic (listed in `runs/eco.rst`)
-  each fail the patched bench.
+- Weaknesses of release 1.1's bench, now the locked bench: no run cuts a
+  register write of `WRITE_ATTRIBUTES` by a reset; the in-flight case of
+  the rule is reached only while the `stalls` run holds W ready high for
+  about 250 cycles; the rule's edges rely on the bench's `cfg_clk` edges
+  lying off the `core_clk` grid; and a register that applied a write up to
+  about 11 cycles late would still pass. The bench also checks the two
+  fields while AWVALID is low in and just after a core reset, which AXI
+  does not ask.
 - The CI time was measured beside a sign-off run, not on an idle machine.
 
 ## RTL freeze
 
-The RTL of commit `ca4a70a` was frozen. One later commit changes `rtl/`:
-`2080625`, for the hang that the bench run `stalls` shows on a full inline
-room. Since release 1.0, `rtl/` and `tb/` stand locked with the
-specification's limits, and release 1.1 changes them only through the
-patches in `eco/`. Any further RTL change needs a reason from a sign-off
-report, a review finding or a failing test, named in its commit.
+The RTL of commit `ca4a70a` was frozen. Later commits change `rtl/` only
+for a named reason: `2080625`, for the hang that the bench run `stalls`
+shows on a full inline room; `a07c9d9`, release 1.1's register folded into
+the source from its ECO patch; and `c9acc8e`, release 1.2's memory clock
+gates. `tb/` stands locked with the specification's limits (release 1.1's
+bench). Any further RTL change needs a reason from a sign-off report, a
+review finding or a failing test, named in its commit.
 
 ## Repository
 
@@ -194,9 +210,8 @@ report, a review finding or a failing test, named in its commit.
 | `model/` | Reference model (`rxe_model.sv`) and the Murphi models of the ordering protocol (`murphi/`) |
 | `tb/` | Top-level self-checking testbench (12 runs), scan shift and four-state benches (`scan/`) |
 | `constraints/` | SDC per level and mode (`func`, `shift`) and the slice's port budgets |
-| `eco/` | The ECO of release 1.1: RTL, bench and model patches that make applies to a copy under `build/`, the layout stage on the routed top (`layout.tcl`) and the picture of its cells |
 | `flow/` | Layout stages in OpenROAD Tcl: platform copy, floorplan, power grid, scan, placement, clock tree, routing, ECO, abstract and views, GDS, bump points |
-| `scripts/` | Own checks: floorplan and pin order, placement, withdrawn macro, threshold share, clocks, flat timing, flat drop, hand-off, unit sizes |
+| `scripts/` | Own checks: floorplan and pin order, placement, withdrawn macro, threshold share, clocks, flat timing, flat drop, hand-off, unit sizes; records: the memories' paths, power by group |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools, with their versions and which tool runs each step (see `tools/README.rst`) |
 | `signoff/` | Sign-off configurations per level, the specification's limits, bump and contact points, and `pending` (open items) |
 | `runs/` | Table of runs and a record of each run that decided something |
@@ -212,13 +227,13 @@ without the withdrawn `fakeram_256x128`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (what CI runs): sign-off checks lock, design, bench, coverage and mutants of the slice, the 1.0 top and the ECO's patched copy, the slice through placement with its checks, the equivalence proof of the placed slice, the top through placement for its floorplan check, early sign-off of all three configurations, and the own checks with their bad inputs, in four parts side by side |
-| `make final-slice abstract final-top` | Both levels of release 1.0 to routed GDS |
-| `make final-eco abstract-eco` | The ECO of release 1.1 on the routed 1.0 top, then fill, GDS and views, under `build/rxe_top_eco/` |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of the slice and of the ECO's top under `build/handoff/`, with the north pin order for the neighbours, checked for a clean source tree, no committed view, no trace of the withdrawn macro and the pin order |
-| `make signoff` | Every level from a clean checkout to GDS, the ECO included, then the sign-off command on the slice and the ECO's top and the own scripts, four at a time (`SIGNOFF_OPTIONS=--record` writes the figures to `runs/signoff.csv`; `SLICE_SIGNOFF_OPTIONS` and `ECO_SIGNOFF_OPTIONS` set one level's options; `TOP_1_0_SIGNOFF=1` also signs off the 1.0 top) |
-| `make check-flat-drop-eco` | The flat static drop of the whole engine with the ECO's top, after the sign-off power runs (`check-flat-drop` for the 1.0 top) |
-| `make eco-images` | The routed ECO top and the picture of where its cells went, into `doc/images/` |
+| `make ci` | The test command (what CI runs): sign-off checks lock, design, bench, coverage and mutants of the slice and the top, the slice through placement with its checks, the equivalence proof of the placed slice, the top through placement for its floorplan check, early sign-off of both levels, and the own checks with their bad inputs, in three parts side by side |
+| `make final-slice abstract final-top` | Both levels to routed GDS |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of the slice and of the top under `build/handoff/`, with the north pin order for the neighbours, checked for a clean source tree, no committed view, no trace of the withdrawn macro and the pin order |
+| `make signoff` | Both levels from a clean checkout to GDS and their hand-off views, then the sign-off command on the slice and the top, the own scripts four at a time, and the record of the memories' paths (`SIGNOFF_OPTIONS=--record` writes the figures to `runs/signoff.csv`; `SLICE_SIGNOFF_OPTIONS` and `TOP_SIGNOFF_OPTIONS` set one level's options) |
+| `make check-flat-drop` | The flat static drop of the whole engine, after the sign-off power runs |
+| `make memory-paths` | The memories' paths of the slice (enables, reads, hold, clock arrivals) at SS and FF, after the tree and routed |
+| `make doc-images` | The routed slice and top, into `doc/images/` |
 | `make unit-sizes` | Cells and flops per unit of both levels from their synthesized netlists |
 | `make model` | The Murphi models (outside CI; needs Debian's `rumur`) |
 
