@@ -425,6 +425,12 @@ seven flops each.
 The paths from the attribute registers to the north edge are the longest
 new wires, about 300 um, and repair buffers them.
 
+Since release 1.2 the register is in the source RTL, and the top is built
+from it with the rest of the top: the ECO's patches and layout stage are no
+longer on main (they stay in release 1.1's commit, 7032371), and the
+attribute registers are placed, stitched and repaired by the ordinary flow
+like every other register.
+
 Latency budget
 --------------
 
