@@ -8,6 +8,12 @@ functional ECO on the routed top of release 1.0: ``eco/layout.tcl`` runs on
 flow, and writes the top's ``9_eco`` stage in the ECO's own build folder,
 from which fill, GDS and views follow as for release 1.0.
 
+This is the record of release 1.1. Since release 1.2 the register is in the
+source and the ECO's stage, patches, configuration and make targets are no
+longer on main; the files and targets that this record names are those of
+commit 7032371, from which release 1.1 still builds (``git checkout
+7032371`` and ``make signoff``).
+
 E1 was the ECO's development run, on the 1.0 top that the release run C7 had
 built, with the sign-off command run in parts on its result. C8 is the
 release run of 1.1 (below). C8 rebuilt the 1.0 top and the ECO from a clean
