@@ -13,15 +13,16 @@ at 1.0 GHz.
 
 ![Routed top of release 1.2 (release run C10): eight slices beside the spine, north band with the ports](doc/images/rxe_top.png)
 
-![Routed slice of release 1.2 (release run C10): four staging and two cache macros at the west end, their clock gates and buffers in the pin channels](doc/images/rxe_slice.png)
+![Routed slice of release 1.2 (release run C10): four staging and two cache macros at the west end](doc/images/rxe_slice.png)
 
 Staging is banked as four `fakeram_256x64` side by side, enabled together with
 one address, so the withdrawn 256x128 shape is replaced without a bank select
 and the staging read stays one cycle.
 
 **Status.** Release 1.2 is commit `b3b81b1`. Later commits add its record
-(`runs/signoff.csv`) and change only documents, so every view of the release
-rebuilds from that commit. Release 1.2 gates each memory's clock with its
+(`runs/signoff.csv`), the pending rows' new reasons, a script that splits
+the power table by group and documents; none changes an input of the
+build, so every view of the release rebuilds from that commit. Release 1.2 gates each memory's clock with its
 chip enable. In release 1.1 the six macros of a slice were clocked on every
 cycle, and the kit's Liberty charges a macro's clock pin on every edge
 whether the macro is enabled or not: 16.1 mW of a slice's 43.3 mW, while the
