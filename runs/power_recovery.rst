@@ -196,6 +196,52 @@ gate and buffer ahead of the pin), so no earlier, registered enable was
 needed. The worst hold at the macro inputs at FF moves from +36.2 ps to
 +36.8 ps.
 
+The same paths read after the clock tree, before routing, on placement
+wires (``make memory-paths``, stage ``6_cts``), G0 / C10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - ``ce_in`` setup SS
+     - ``addr_in`` setup SS
+     - Gate enable setup SS (C10)
+     - Hold at the inputs, FF
+   * - staging 0
+     - +139.1 / +182.3
+     - +54.0 / +59.0
+     - +82.1
+     - +50.0 / +52.2
+   * - staging 1
+     - +142.9 / +188.1
+     - +57.9 / +64.3
+     - +89.4
+     - +47.0 / +47.3
+   * - staging 2
+     - +137.3 / +184.5
+     - +69.8 / +63.0
+     - +165.8
+     - +48.1 / +54.8
+   * - staging 3
+     - +153.4 / +257.7
+     - +100.4 / +61.8
+     - +168.1
+     - +34.1 / +56.4
+   * - cache high
+     - +243.6 / +218.0
+     - +128.8 / +116.4
+     - +122.0
+     - +67.9 / +48.4
+   * - cache low
+     - +255.9 / +228.8
+     - +141.2 / +126.6
+     - +227.8
+     - +60.3 / +41.0
+
+At placement the gate's enable read +82.1 ps at worst, against +76.7 ps
+after routing, so the placed figure was a fair guide and routing was
+started on it.
+
 Worst setup slack from each macro's read data to each group of registers
 that takes it, and the clock skew between the macro pin and those
 registers (macro pin arrival minus register arrival), G0 / G2:
