@@ -238,9 +238,10 @@ wires (``make memory-paths``, stage ``6_cts``), G0 / C10:
      - +227.8
      - +60.3 / +41.0
 
-At placement the gate's enable read +82.1 ps at worst, against +76.7 ps
-after routing, so the placed figure was a fair guide and routing was
-started on it.
+After the tree the gate's enable read +82.1 ps at worst, against +76.7 ps
+after routing. The development builds ran through to routing in one go,
+and these placed figures were read afterwards from the saved stage, not
+before routing was started.
 
 Worst setup slack from each macro's read data to each group of registers
 that takes it, and the clock skew between the macro pin and those
