@@ -158,6 +158,10 @@ Figures that rest on the memories' typical-only timing views are estimates.
   corners that it loads (SS late and FF early). The result was measured at
   each corner alone (within 10 ps at SS and 15 ps at FF of the read
   registers), but the choice is not made per corner.
+- The record of the memories' paths gives the clock arrival at the macro
+  pins and at every register that takes their read data, but not at the
+  registers that launch their inputs; those arrivals are seen only through
+  the input slacks (setup and hold), not as a skew figure.
 - Hold at the top is +6.7 ps at FF (C10), less than 1.1's +9.7 ps, on a
   path from the port `reg_wdata[27]` into the register port's input
   register.
