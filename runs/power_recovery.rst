@@ -450,3 +450,25 @@ one node per slice now carries 27.4 mW instead of 43.3 mW, and the drop
 there fell from 4.43% to 2.80% (VDD) and from 3.17% to 2.015% (VSS), still
 over the top's 2%. The own flat analysis, which places every slice's cells
 and supply wires, gives 1.48% and 1.05% (VDD) and 1.28% and 0.99% (VSS).
+
+Release runs C11
+----------------
+
+``signoff run --release`` on each level, on C10's build in C10's clone
+brought to commit ``6f89b01`` (C10's record added, no build input
+changed), 12:42 to 13:56 UTC; the slice's run in its default folder, the
+top's in a folder of its own, so that the top read the slice's run there:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rxe_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+   FAIL  ir           0 of 2 items passed, 2070 s
+           fail drop/VDD: 2.8049 % (at most 2), 19.6 mV at u_slice_7 (436.32, 42.9) [open: tool: ...]
+           fail drop/VSS: 2.015 % (at most 2), 14.1 mV at u_slice_0 (125.82, 327.636) [open: tool: ...]
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL rxe_top (not signed off): 28 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+
+A release run allows no open row, so the top's fails on its two pending
+``ir`` rows, and on nothing else; every figure equals C10's record.

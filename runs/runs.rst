@@ -517,6 +517,26 @@ detailed router's count. Area is the placed design area with the memories
      - 0
      - 179,382
      - Power recovery of release 1.2
+   * - C11 slice
+     - C10's build and clone at commit 6f89b01 (C10's record)
+     - release run (``--release``), SIGNOFF PASS, figures equal to the record
+     - +26.6 (SS)
+     - 0
+     - +30.5 (SS), +10.1 (FF)
+     - 1,184
+     - 0
+     - 12,299
+     - Power recovery of release 1.2
+   * - C11 top
+     - C10's build and clone at commit 6f89b01 (C10's record)
+     - release run (``--release``), SIGNOFF FAIL on the two ir rows alone, figures equal to the record
+     - +48.3 (SS)
+     - 0
+     - +37.9 (SS), +6.7 (FF)
+     - 129
+     - 0
+     - 179,382
+     - Power recovery of release 1.2
 
 The first synthesis of the slice, which set the slice's outline, is in
 "Slice outline from the first synthesis", and the early sign-off runs of the

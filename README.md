@@ -43,7 +43,10 @@ node now reads VDD 2.80% and VSS 2.015% against the top's 2% (4.43% and
 stands in for them and gives 1.48% at the worst cell and 1.05% at the slice
 contacts (3% and 2%). **The top is therefore not signed off.** The release
 runs C11 (`signoff run --release` on each level, on the build of C10 with
-its record) are in `runs/power_recovery.rst`: «C11_SUMMARY».
+its record) are in `runs/power_recovery.rst`: the slice's gave SIGNOFF PASS
+(28 passed, record 17 of 17) and the top's SIGNOFF FAIL on the two `ir`
+rows alone (28 passed, record 18 of 18), as a release run must while those
+rows stand.
 
 Release 1.1 is commit `7032371` (a functional ECO on the routed top of
 release 1.0, recorded in `runs/eco.rst`) and release 1.0 is commit
