@@ -300,3 +300,14 @@ The top's part (its mutants) sets the time. In that clone, outside this
 checkout's folder, the ``lock`` check had no locked set to compare and was
 not applicable; it passes on this checkout. The run was not repeated on an
 idle machine.
+
+``.ci/run`` ran again on a clean clone of commit ``a962fb2`` (release 1.2
+with its record and documents) under ``env -i`` with an empty HOME and an
+empty build folder, on an otherwise idle machine. It passed in 11 min 42 s
+(702 s, from the shell's clock):
+
+.. code-block:: text
+
+   ci-signoff-top     PASS   700 s  build/ci/ci-signoff-top.log
+   ci-signoff-slice   PASS   318 s  build/ci/ci-signoff-slice.log
+   ci-flow            PASS   226 s  build/ci/ci-flow.log

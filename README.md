@@ -104,7 +104,7 @@ Figures that rest on the memories' typical-only timing views are estimates.
 | Scan chains | every flop, one clock domain a chain | slice 4 chains, 13,172 flops; top 37 chains, 116,764 flops with the slices' | C10, own scan shift simulation |
 | Coverage | 90% of lines and branches | top: lines 99.59%, branches 98.86%; slice: 100%, 99.03% | C10 sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | top 30 of 30, 20 of 20; slice 29 of 30, 20 of 20 | C10 sign-off mutants |
-| CI time | 20 minutes | 13 min 49 s for `.ci/run` on a clean clone, beside the release run | CI `4a9f1e0` (`runs/ci_time.rst`) |
+| CI time | 20 minutes | 11 min 42 s for `.ci/run` on a clean clone on an idle machine; 13 min 49 s beside the release run | CI `a962fb2`; CI `4a9f1e0` (`runs/ci_time.rst`) |
 
 ## Closed
 
@@ -129,9 +129,9 @@ Figures that rest on the memories' typical-only timing views are estimates.
 - Every bench cycle count equals 1.1's (25,544 cycles, latency 11, 940 W
   beats per 1,000 cycles) on RTL and on both final netlists (C10 `bench`
   and `gatesim`).
-- CI judges `rxe_slice` and `rxe_top` as for release 1.0 and took 13 min
-  49 s on a clean clone of `4a9f1e0` beside the release run
-  (`runs/ci_time.rst`).
+- CI judges `rxe_slice` and `rxe_top` as for release 1.0 and took 11 min
+  42 s on a clean clone of `a962fb2` on an idle machine, and 13 min 49 s on
+  `4a9f1e0` beside the release run (`runs/ci_time.rst`).
 - Release 1.0's and 1.1's closed items stand (`runs/closure.rst`,
   `runs/eco.rst`).
 
@@ -196,7 +196,6 @@ Figures that rest on the memories' typical-only timing views are estimates.
   about 11 cycles late would still pass. The bench also checks the two
   fields while AWVALID is low in and just after a core reset, which AXI
   does not ask.
-- The CI time was measured beside a sign-off run, not on an idle machine.
 
 ## RTL freeze
 
