@@ -1410,6 +1410,74 @@ module rxe_tb;
       return u_host.responses.exists(id) && u_host.responses[id].size() > 0;
     endfunction
 
+    // Raise a register access, and assert a core reset of `length` cycles in the core
+    // cycle `delay` cycles after reg_req rises.
+    task access_met_by_reset(bit write, bit [15:0] address, bit [31:0] data, int delay, int length,
+                             output bit [31:0] rdata, output bit error);
+      u_register.port.lock();
+      fork
+        begin
+          u_register.port.raise(write, address, data);
+          u_register.port.wait_ack(rdata, error);
+          u_register.port.release_request();
+        end
+        begin
+          @(posedge reg_req);
+          repeat (delay) @(posedge core_clk);
+          #(core_period * 0.4);
+          core_rst_n = 0;
+          forget_traffic();
+          repeat (length) @(posedge core_clk);
+          #(core_period * 0.45);
+          core_rst_n = 1;
+        end
+      join
+      u_register.port.unlock();
+    endtask
+
+    // A write reported failed must change nothing, and a read must end with
+    // reg_error or with its register's value.
+    task register_cut_by_reset();
+      int lengths[3] = '{4, 6, 8};
+      bit [31:0] rdata;
+      bit [31:0] value;
+      bit error;
+      bit read_error;
+      string problem;
+
+      u_transport.active = 0;
+      u_fetcher.active = 0;
+      foreach (lengths[i]) begin
+        for (int delay = 0; delay <= 8; delay++) begin
+          access_met_by_reset(1, ENABLE_LO, 32'h0000_00FF, delay, lengths[i], rdata, error);
+          if (!error) begin
+            problem = model.write_done(ENABLE_LO, 32'h0000_00FF, 0);
+            if (problem != "") fail(problem);
+          end
+          cycles(4);
+          u_register.port.access(0, ENABLE_LO, 0, value, read_error);
+          if (error && value != 0)
+            fail($sformatf("write of ENABLE_LO ended with reg_error (reset %0d cycles after reg_req, %0d long), %s",
+                           delay, lengths[i], $sformatf("and ENABLE_LO reads 0x%08h", value)));
+          problem = model.read_done(ENABLE_LO, value, read_error);
+          if (problem != "") fail(problem);
+        end
+        for (int delay = 12; delay <= 32; delay++) begin
+          access_met_by_reset(0, ID, 0, delay, lengths[i], rdata, error);
+          if (!error) begin
+            problem = model.read_done(ID, rdata, 0);
+            if (problem != "")
+              fail($sformatf("read of ID without reg_error at a reset %0d cycles after reg_req (%0d long): %s",
+                             delay, lengths[i], problem));
+          end
+          cycles(4);
+        end
+      end
+      u_register.port.write(ENABLE_LO, 0);
+      u_transport.active = 1;
+      u_fetcher.active = 1;
+    endtask
+
     task run_core_reset();
       bit [63:0] all = '1;
       bit [31:0] rdata;
@@ -1420,6 +1488,9 @@ module rxe_tb;
       int cut_beat = 1 + $urandom_range(6);
       int cut_queue;
       rxe_burst cut;
+
+      note("register accesses met by a core reset");
+      register_cut_by_reset();
 
       for (int queue = 0; queue < QUEUES; queue++) begin
         configure_queue(queue, split_choices[queue % split_choices.size()], 5);
