@@ -176,9 +176,11 @@ later change to the architecture is reviewed the same way and added here.
      - A core reset during a register access gives the next access a stale
        acknowledge.
      - medium
-     - After a core reset the core side ignores the request until it has seen
-       it low. A stretched core-reset flag, synchronized into ``cfg_clk``,
-       ends an unacknowledged access with ``reg_error``.
+     - A core reset sets a block flag on the core side for 16 cycles and
+       then until the request is seen low. Synchronized into ``cfg_clk``,
+       it ends an unacknowledged access with ``reg_error``, and the core side
+       runs no request raised before the ``cfg_clk`` side saw it. The read
+       data and error have no reset.
      - Bench runs ``core_reset`` and ``cfg_reset``.
    * - M1
      - With two message-table entries, three back-to-back short messages

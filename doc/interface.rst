@@ -423,11 +423,14 @@ run during it.
   No port takes a transfer during that time.
 * A message cut by the reset is not resumed. Beats of it that arrive after the
   reset are stray.
-* A register access in progress ends with ``reg_error`` high if it was not yet
-  acknowledged. After the reset the core side ignores ``reg_req`` until it has
-  seen it low (a low ``reg_req`` sampled during the reset counts), so an access
-  is never acknowledged twice. A request raised
-  while the core is in reset waits until the reset ends and then runs.
+* A register access not yet acknowledged when the reset is asserted ends with
+  ``reg_error`` high and changes nothing. The exception is an access that the
+  core side had already finished: it may instead be acknowledged normally with
+  its read data, and a write it made is undone by the reset either way. A
+  request raised while the core is in reset, or in the 16 core cycles after
+  it, waits until those cycles have passed and then runs. A request raised in the two ``cfg_clk`` cycles
+  after the assertion may meet either rule, by the phase of the clocks, and
+  never both. No access is acknowledged twice.
 
 ``cfg_rst_n`` alone:
 

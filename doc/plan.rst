@@ -376,14 +376,35 @@ holds the result and raises an acknowledge flag that is synchronized back into
 ``cfg_clk``. The ``cfg_clk`` side then raises ``reg_ack`` with the held read
 data and error. The return to zero runs the same way.
 
-Two details cover resets of one side alone (interface specification,
-Resets):
+A core reset meets an access on one side only, so the core side alone
+decides its fate (interface specification, Resets):
 
-* After a core reset the core side ignores ``reg_req`` until it has seen it
-  low, so an access in flight at the reset is never acknowledged twice.
-* A core reset sets a flag that is stretched to at least 16 core cycles
-  (three ``cfg_clk`` cycles) and synchronized into ``cfg_clk``. It ends an
-  unacknowledged access with ``reg_error``.
+* The core reset sets a block flag, which is synchronized into ``cfg_clk``.
+  The ``cfg_clk`` side starts no access while it sees the flag, and ends an
+  access in progress with ``reg_error`` when it sees the flag before the
+  acknowledge.
+* The flag stays set for 16 core cycles after the reset and then until the
+  core side sees the request low. A request that the ``cfg_clk`` side raised
+  before it saw the flag has crossed within those 16 cycles, so the core side
+  never runs an access that ends with ``reg_error``, and never runs one twice.
+  With the shortest reset the flag lasts 20 core cycles, four ``cfg_clk``
+  cycles, so the ``cfg_clk`` side always sees it.
+* The read data and error have no reset. An acknowledge that was already in
+  the synchronizer at the reset then still carries the access's own result.
+  The core side writes them only when it issues the next access, which it
+  can do only after the ``cfg_clk`` side has taken them and dropped the
+  request.
+
+The ``cfg_clk`` side samples ``reg_req`` at one edge and starts the access at
+the next, and by then it sees the flag as it stood two edges earlier. The
+flag is set at the third core edge after ``core_rst_n`` falls. A request
+raised more than two ``cfg_clk`` cycles after the assertion therefore always
+waits for the reset to end, one raised before it always ends with
+``reg_error`` (unless the core side had already finished it), and one raised
+in between meets one rule or the other by the phase of the clocks. The
+bench run ``core_reset`` asserts resets of 4, 6 and 8 cycles at each core
+cycle from 0 to 8 cycles after ``reg_req`` rises during a write of
+``ENABLE_LO``, and from 12 to 32 cycles during a read of ``ID``.
 
 Write attributes (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -792,7 +813,7 @@ Crossings
    * - read data and error held by the core side
      - ``cfg_clk``
      - qualified by the synchronized acknowledge
-   * - stretched core-reset flag
+   * - block flag of the core side (core reset)
      - ``cfg_clk``
      - two-flop synchronizer
    * - ``core_rst_n`` pin

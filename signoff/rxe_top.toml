@@ -96,7 +96,7 @@ reason = "the register request, held until acknowledged, crosses to core_clk thr
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.core_ack_q", "u_reg_port.core_busy_q", "u_reg_port.core_blocked_q"]
-reason = "acknowledge, busy and reset state of the core side cross back to cfg_clk through two-flop synchronizers"
+reason = "acknowledge, busy and the block flag that a core reset sets cross back to cfg_clk through two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"
@@ -108,7 +108,7 @@ reason = "access fields held stable by the four-phase handshake while the synchr
 scheme = "qualified"
 from = ["u_reg_port.result_rdata_q", "u_reg_port.result_error_q"]
 gated_by = ["u_reg_port.u_ack_sync.second_stage"]
-reason = "read data and error held stable by the core side until the synchronized acknowledge is seen"
+reason = "read data and error are written in the cycle that raises the acknowledge and not again until the cfg side has taken them and dropped the request; they have no reset, so a core reset leaves them stable while an acknowledge crosses"
 
 # POWER (release 1.2)
 # Release 1.1 drew 376.1 mW at the workload: the top's own 29.8 mW and

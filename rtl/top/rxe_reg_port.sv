@@ -49,7 +49,7 @@ module rxe_reg_port
   // CORE TO CFG SYNCHRONIZERS
   logic core_ack_q;
   logic core_busy_q;
-  logic core_blocked_q;                        // in reset or request not yet seen low
+  logic core_blocked_q;                        // set by a core reset until the port is clear
   logic ack_sync;
   logic busy_sync;
   logic blocked_sync;
@@ -76,7 +76,7 @@ module rxe_reg_port
   // A request starts only once the core side is idle and out of reset, which
   // covers an access left running by a reset of this side alone. While the
   // request is out, a blocked core side means a core reset, and the access
-  // ends with an error.
+  // ends with an error unless the core side had already acknowledged it.
   typedef enum logic [1:0] {
     CFG_IDLE,
     CFG_BUSY,
@@ -149,7 +149,8 @@ module rxe_reg_port
 
   core_state_t core_state_q;
   core_state_t core_state_next;
-  logic        seen_low_q;
+  logic [4:0]  block_count_q;
+  logic        block_done;
   logic        access_write_q;
   logic [15:0] access_addr_q;
   logic [31:0] access_wdata_q;
@@ -192,7 +193,7 @@ module rxe_reg_port
     core_state_next = core_state_q;
     case (core_state_q)
       CORE_IDLE: begin
-        if (request_sync & seen_low_q) begin
+        if (request_sync & !core_blocked_q) begin
           core_state_next = CORE_ISSUE;
         end
       end
@@ -217,17 +218,31 @@ module rxe_reg_port
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      core_state_q   <= CORE_IDLE;
-      seen_low_q     <= 1'b0;
-      core_ack_q     <= 1'b0;
-      core_busy_q    <= 1'b0;
+      core_state_q <= CORE_IDLE;
+      core_ack_q   <= 1'b0;
+      core_busy_q  <= 1'b0;
+    end else begin
+      core_state_q <= core_state_next;
+      core_ack_q   <= core_state_next == CORE_ACK;
+      core_busy_q  <= core_state_next != CORE_IDLE;
+    end
+  end
+
+  // CORE RESET BLOCK
+  // The core side alone decides whether a request met by a core reset runs.
+  // It stays blocked for 16 cycles after the reset, so that a request raised
+  // before the cfg side saw the block has crossed, and then until it sees the
+  // request low. Such a request is therefore never run, and the cfg side, which
+  // sees the block for at least three cfg_clk cycles, ends it with an error.
+  assign block_done = block_count_q == 5'd16;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      block_count_q  <= 5'd0;
       core_blocked_q <= 1'b1;
     end else begin
-      core_state_q   <= core_state_next;
-      seen_low_q     <= seen_low_q | !request_sync;
-      core_ack_q     <= core_state_next == CORE_ACK;
-      core_busy_q    <= core_state_next != CORE_IDLE;
-      core_blocked_q <= !(seen_low_q | !request_sync);
+      if (!block_done) block_count_q <= block_count_q + 5'd1;
+      if (block_done & !request_sync) core_blocked_q <= 1'b0;
     end
   end
 
@@ -238,7 +253,7 @@ module rxe_reg_port
       access_write_q <= 1'b0;
       access_addr_q  <= 16'd0;
       access_wdata_q <= 32'd0;
-    end else if ((core_state_q == CORE_IDLE) & request_sync & seen_low_q) begin
+    end else if ((core_state_q == CORE_IDLE) & request_sync & !core_blocked_q) begin
       access_write_q <= write_in_q;
       access_addr_q  <= addr_in_q;
       access_wdata_q <= wdata_in_q;
@@ -261,12 +276,12 @@ module rxe_reg_port
   end
 
   // RESULT
-  // Held while the acknowledge is high, which qualifies the crossing back.
+  // Set in the cycle that raises the acknowledge and held until the next access
+  // is issued, which the core side does only after the cfg side has taken the
+  // result. No reset, so that an acknowledge already in the synchronizer when a
+  // core reset comes still carries the access's own data.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      result_rdata_q <= 32'd0;
-      result_error_q <= 1'b0;
-    end else if (core_state_q == CORE_ISSUE) begin
+    if (core_state_q == CORE_ISSUE) begin
       result_rdata_q <= 32'd0;
       result_error_q <= misaligned | !mapped;
     end else if ((core_state_q == CORE_WAIT) & answer) begin
