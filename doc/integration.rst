@@ -601,8 +601,9 @@ write to the register clears it.
 
 To move a ring or an inline area, or to resize a ring:
 
-#. Clear the queue's enable bit. A message already started still finishes,
-   because the enable is sampled on its first beat.
+#. Clear the queue's enable bit. A message whose first beat has already left
+   the dispatcher still finishes, because the enable is sampled when the
+   dispatcher passes the first beat on to the slice.
 #. Wait until ``STARTED`` equals ``PRODUCER``, so that no accepted message is
    still waiting for its completion.
 #. Write the new bases or size. The next completion goes to slot ``STARTED

@@ -74,9 +74,12 @@ Beat ``k`` of a message (``k`` from 0) carries message bytes ``64k`` to
 final beat beyond the length are ignored. Messages never interleave, and beats
 of one message may have idle cycles between them.
 
-The dispatcher samples the queue's enable bit on the first beat and keeps
-that decision for the whole message. A message for a disabled or absent queue
-is taken at full rate and dropped, and ``DROPPED_MESSAGES`` counts it.
+The dispatcher samples the queue's enable bit when it passes the first beat
+on to its slice, after any wait for a credit, and keeps that decision for the
+whole message. An enable write whose ``reg_req`` rises after ``pkt`` took the
+first beat can therefore still decide that message. A message for a disabled
+or absent queue is taken at full rate and dropped, and ``DROPPED_MESSAGES``
+counts it.
 
 Framing rules, applied at the dispatcher:
 
@@ -87,7 +90,8 @@ Framing rules, applied at the dispatcher:
      - Outcome
    * - A first beat while a message is open
      - The open message is closed with status framing. The first beat starts a
-       new message. ``pkt_ready`` is low for one cycle.
+       new message. ``pkt_ready`` is low for one cycle, at the second edge
+       after the one that takes the first beat.
    * - A last beat before beat ``max(1, ceil(length / 64)) - 1``
      - The message is closed with status framing. The beat's bytes are not
        written.
@@ -112,10 +116,10 @@ residue included), an open scatter burst is finished with
 zero-strobe beats, and its completion carries status 4. The AXI write channel
 is never left inside a burst.
 
-``pkt_ready`` is low while ``core_rst_n`` is asserted and for at least three
-cycles after it is released. Otherwise it is low only while the beat held at
-the dispatcher waits for a credit of its slice (see `Flow control`_), or in
-the extra cycle of a framing close.
+``pkt_ready`` is low from the third cycle after ``core_rst_n`` is asserted
+until at least three cycles after it is released. Otherwise it is low only
+while the beat held at the dispatcher waits for a credit of its slice (see
+`Flow control`_), or in the extra cycle of a framing close.
 
 Scatter fill
 ~~~~~~~~~~~~
@@ -192,26 +196,32 @@ for an absent queue is dropped at the top, and neither counted nor reported.
 ``fill_ready`` is low only while the entry held at the dispatcher waits for a
 credit of its slice, and during reset.
 
-The share is checked when the entry reaches its slice, at the earliest three
-cycles after ``fill`` takes it, and later while the slice's scatter engine
-holds the cache port. Seen at the ports, a slot is therefore in use for an
-entry that reaches the slice before the message's ending beat does, and free
-for an entry taken after the slot's report. For an entry taken in between,
-whether it finds the slot free is not fixed at the ports, so an entry that
-meets a share full only with such slots may be kept or dropped. A fetcher
-that keeps within the share never meets this case. The testbench takes an
-entry as checked within 24 cycles of being taken, so it counts a slot in use
-for an entry taken 24 or more cycles before the ending beat is taken on
-``pkt``.
+The share is checked when the entry reaches the head of its slice's fill
+buffer, at the earliest three cycles after ``fill`` takes it. The engine
+keeps no fixed bound on that delay, because an entry can wait at the top for
+a credit of its slice and then behind the slice's earlier entries, each of
+which is written only in a cycle in which neither the scatter engine nor the
+head prefetch uses the cache port. Seen at the ports, a slot is therefore in
+use for an entry that reaches the slice before the message's ending beat
+does, and free for an entry taken after the slot's report. For an entry taken
+in between, whether it finds the slot free is not fixed at the ports, so an
+entry that meets a share full only with such slots may be kept or dropped. A
+fetcher that keeps within the share never meets this case.
 
 Each message whose length exceeds the queue's split point takes the next
 posted descriptor of its queue. The bytes past the split point fill the
 descriptor's entries in order. If no descriptor is posted when the message's
 first beat reaches the slice, the message completes with status "no buffer"
-and its scatter bytes are discarded. If the bytes past the split point exceed
-the descriptor's total length, the entries are filled, the rest is discarded,
-and the status is "length overflow". A message of 32 B or less, or one whose
-length is at most the split point, takes no descriptor.
+and its scatter bytes are discarded. If the bytes past the split point
+exceed the descriptor's total length, the entries are filled, the rest is
+discarded, and the status is "length overflow". A message of 32 B or less, or
+one whose length is at most the split point, takes no descriptor.
+
+On an idle engine a message uses a descriptor whose ``fill_last`` entry is
+taken at or before the edge that takes the message's first beat, and not one
+whose ``fill_last`` entry is taken later. Under load the first beat can reach
+its slice later, and the entry can wait in the slice's fill buffer, so near
+that edge either outcome is possible.
 
 AXI4 write
 ~~~~~~~~~~
@@ -367,7 +377,8 @@ then drops ``reg_req``, and the engine drops ``reg_ack``. A new request may be
 raised only once ``reg_ack`` is low. An access takes about 10 ``cfg_clk``
 cycles. A write to a read-only register, an address that maps to no register
 or an address with ``reg_addr[1:0]`` not zero ends with ``reg_error`` high,
-changes nothing and reads 0.
+changes nothing and reads 0. A write that succeeds has ``reg_rdata`` 0 during
+its acknowledge.
 
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -468,8 +479,10 @@ latency. Beats for the slice's other queues wait behind it.
 
 A queue issues its inline and scatter writes in message order: a younger
 message's inline writes wait until the older message has issued all of its
-scatter writes. A write response with an error marks the message that issued
-the write, whose completion then carries status write error. An error on a
+scatter writes. Within one message the inline pieces and the scatter bursts
+may come in any order, and inline piece 1 can follow the first scatter
+burst. A write response with an error marks the message that issued the
+write, whose completion then carries status write error. An error on a
 completion's own write is counted nowhere.
 
 A completion is written only when all of the following hold:
@@ -532,10 +545,10 @@ Completion entry
 
 Fields are little-endian. When several errors meet, the status is the first
 in this order: framing, no buffer, length overflow, write error. The inline and
-scatter byte counts are the bytes actually written, and the entries used are
-the entries that received at least one byte. A message closed by framing has
-flags 0 and a zero payload, and one closed before its first scatter byte takes
-no descriptor.
+scatter byte counts cover every byte issued, whether or not its write got an
+error response, and the entries used are the entries that received at least
+one byte. A message closed by framing has flags 0 and a zero payload, and
+one closed before its first scatter byte takes no descriptor.
 
 Message classes
 ~~~~~~~~~~~~~~~
@@ -553,7 +566,8 @@ Message classes
      - ``min(length, SPLIT)``, as single-beat writes to the inline slot
      - ``length - min(length, SPLIT)``
 
-The split point is sampled at the first beat.
+The split point is sampled when the message is accepted in its slice, which
+can be later than the edge that takes the first beat on ``pkt``.
 
 Latency
 ~~~~~~~
@@ -561,27 +575,31 @@ Latency
 Edge 0 is the rising edge of ``core_clk`` at which ``pkt_valid`` and
 ``pkt_ready`` are both high for the message's single beat. On an idle engine
 with AXI ready high, the completion of a message of 32 B or less has
-``axi_awvalid`` and ``axi_wvalid`` high from edge 11 on, and never later than
-edge 13. (The plan's latency table counts from the edge that launches the
-beat, one earlier, and gives 12.)
+``axi_awvalid`` and ``axi_wvalid`` rise at edge 11, so the host can take it
+at edge 12. They never rise later than edge 13. (The plan's latency table
+counts from the edge that launches the beat, one earlier, and gives 12.)
 
 On an idle engine with AXI ready high, a message over a split point of 0 or
 64, whose descriptor was posted at least 40 cycles before its first beat, has
 its first write (the first scatter burst, or the inline piece) with
-``axi_awvalid`` and ``axi_wvalid`` high from edge 12 on.
+``axi_awvalid`` and ``axi_wvalid`` rising at edge 12, so the host can take it
+at edge 13.
 
 Throughput
 ~~~~~~~~~~
 
 With ``axi_awready`` and ``axi_wready`` high and queues spread over all
 slices, the engine sustains at least 0.9 W beats per cycle on a mix of message
-sizes.
+sizes, with each write response returned 32 to 96 cycles after the last W
+beat of its write. Slower responses can lower the figure, because each queue
+has room for only 8 messages whose completions are not yet written.
 
 On an idle engine with AXI ready high, a message with a split point of 0, 64
 or 128, whose scatter part lies in one entry and covers at least two 64 B
-lines, has a W beat in every cycle from its first write to its last scatter
-beat. A single-beat inline write and the scatter burst behind it thus leave
-a slice without an idle cycle between them.
+lines of host memory, has a W beat in every cycle from its first write to its
+last scatter beat, except one idle cycle after a one-beat scatter burst that
+ends at a 4 KB boundary. A single-beat inline write and the scatter burst
+behind it thus leave a slice without an idle cycle between them.
 
 Requests that meet
 ------------------
@@ -596,7 +614,7 @@ Requests that meet
    * - A first beat and a full message room of its queue
      - The beat waits in the slice's input buffer
    * - Two messages of one queue
-     - Writes may interleave; completions follow sequence order
+     - Data writes in message order; completions follow sequence order
    * - Messages of different queues
      - Order free, for writes and for completions
    * - A fill and a scatter read on one cache slot
@@ -618,8 +636,9 @@ Requests that meet
      - Takes effect from the next first beat
    * - A write to a ring or inline base, or the ring size, while the queue holds
        messages
-     - Order free: messages in flight may use the old or the new value. Change
-       them only while ``STARTED`` equals ``PRODUCER``
+     - Order free: each inline write and completion of a message in flight
+       uses the old or the new value, so the writes of one message can
+       differ. Change them only while ``STARTED`` equals ``PRODUCER``
    * - A register write to a counter while it counts
      - The write clears it; an event in the same cycle is lost
 
@@ -627,8 +646,9 @@ Registers
 ---------
 
 Addresses are byte addresses of 32-bit registers. Unlisted bits read 0 and
-are ignored on write. Counters saturate at all ones. Every register resets to
-0 except ``ID``, ``CONFIG`` and ``WRITE_ATTRIBUTES``.
+are ignored on write. The RW (clear) counters saturate at all ones.
+``STARTED``, ``PRODUCER`` and the sequence number wrap at 2^16. Every register
+resets to 0 except ``ID``, ``CONFIG`` and ``WRITE_ATTRIBUTES``.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -753,6 +773,10 @@ Queue ``q`` has a block at ``0x8000 + 0x1000 * q[2:0] + 0x40 * q[7:3]``.
      - ``FILL_DROPS``
      - RW (clear)
      - ``[15:0]`` entries dropped for a full cache share
+
+``PRODUCER`` counts a completion when its slice hands it to the write
+stream, before AXI takes it. A host finds new completions by their sequence
+numbers, not by ``PRODUCER``.
 
 Local queue 15 of each slice holds the slice's own registers:
 

@@ -275,6 +275,9 @@ is written as a rule for the specification.
   of entries per queue, which the ring size does not bound.
 * The release never looks at ``CONSUMER``. The ring slot is reserved at
   acceptance, so every accepted message has its slot.
+* ``PRODUCER`` counts a completion when its slice hands it to the write
+  stream, before AXI takes it. A host finds new completions by their sequence
+  numbers in the ring, as the models do, and not by ``PRODUCER``.
 * A slice releases at most one completion a cycle, and its completions reach
   the write stream in release order. Which queue wins when several are ready
   is free.
@@ -289,10 +292,6 @@ is written as a rule for the specification.
 Open points
 -----------
 
-* ``PRODUCER`` counts completions written, but the specification does not
-  say whether a completion counts when it is issued or when it is
-  acknowledged. A host that polls ``PRODUCER`` needs the latter. The models
-  read the ring entry itself.
 * A full message table holds up the ingress of every queue until the slow
   queue's responses return. The statement that queues are independent holds
   for the host's reading, not for its write responses.
