@@ -17,19 +17,19 @@ rxe_slice,wire_length_um,612381
 rxe_top,bench_cycles,25544
 rxe_top,bench_small_latency_cycles,11
 rxe_top,bench_write_beats_per_kcycle,940
-rxe_top,cell_area_um2,8711.68
+rxe_top,cell_area_um2,8587.28
 rxe_top,core_area_um2,224654
 rxe_top,die_area_um2,225694
 rxe_top,excepted_endpoints,352
 rxe_top,exceptions,12
-rxe_top,hold_slack_ns,0.006653
+rxe_top,hold_slack_ns,0.012235
 rxe_top,max_delays_ns,1
 rxe_top,period_ns,1
-rxe_top,power_mw,248.965
-rxe_top,setup_slack_ns,0.04825
-rxe_top,synth_cells,25803
-rxe_top,timed_endpoints,58181
-rxe_top,wire_length_um,1.37288e+06
+rxe_top,power_mw,248.833
+rxe_top,setup_slack_ns,0.055821
+rxe_top,synth_cells,25861
+rxe_top,timed_endpoints,58197
+rxe_top,wire_length_um,1.36568e+06
 rxe_top_eco,bench_cycles,25544
 rxe_top_eco,bench_small_latency_cycles,11
 rxe_top_eco,bench_write_beats_per_kcycle,940
