@@ -10,24 +10,24 @@ are specified in the interface specification, and the floorplan, clocking
 and budgets are derived in the plan. These notes give what the chip and the
 neighbouring blocks need from us and owe us.
 
-Release 1.2 is commit b3b81b1. It gates each memory's clock with its chip
-enable (plan, Memory clock gates), which takes a slice from 43.3 mW to
-27.4 mW and the engine from 376.1 mW to 249.0 mW at the workload, and it
-builds both levels anew from the source, which now holds release 1.1's
-register ``WRITE_ATTRIBUTES`` (interface specification, Registers). The
-slice's outline, pins and pin order (its LEF is unchanged), the macros'
-places and the top's floorplan and pin order are those of release 1.1. Its
-release run C10 (``make signoff`` on a clean checkout of b3b81b1: slice
-SIGNOFF PASS, top SIGNOFF OPEN on ``ir`` alone) built the views described
-here; the release runs C11 judged them with ``signoff run --release``.
+Release 1.3 is commit beafdb0. It changes only the register port, whose
+core side alone now decides the outcome of a register access that a core
+reset meets (interface specification, Resets, and plan, Register port).
+The slice is that of release 1.2, with the same GDS, LEF and views, and the
+top was laid out anew from RTL on the same floorplan and pin order. The
+release run C12 (``make signoff`` on a clean checkout of beafdb0) built the
+views described here. It gave SIGNOFF PASS for the slice and SIGNOFF OPEN
+for the top, on ``ir`` alone. The release runs C13 judge the same views
+with ``signoff run --release``.
 
 Figures that depend on a layout name the run that gave them. Those of the
 outline, pins and floorplan come from the closing run C6 of release 1.0
-(commit d9211b5) and hold unchanged in C10 (the own floorplan and pin order
-checks and the unchanged slice LEF); the rest come from C10. Each table
-below gives its run in a column, so a new closing run changes the tables
-and nothing else. Release 1.1 (commit 7032371, runs C8 and C9) and release
-1.0 (commit df74998, run C7) stay buildable from their commits.
+(commit d9211b5) and hold unchanged in C12, as the own floorplan and pin
+order checks and the hand-off abstracts show. The rest come from C12. Each
+table below gives its run in a column, so a new closing run changes the
+tables and nothing else. Release 1.2 (commit b3b81b1, runs C10 and C11),
+release 1.1 (commit 7032371, runs C8 and C9) and release 1.0 (commit
+df74998, run C7) stay buildable from their commits.
 
 Outline and pins
 ----------------
@@ -42,20 +42,20 @@ Outline and pins
    * - Outline
      - 562.14 x 401.49 um, long edge north
      - 250.56 x 85.05 um
-     - C6
+     - C6 to C12
    * - Signal pins
      - 1,377 on M5 on the north edge, 164 on M4 and M6 on the west edge
      - 1,395 on M4 and M6 on the spine-facing (east) edge
-     - C6
+     - C6 to C12
    * - Supply pins
      - 45 ``VDD`` and 45 ``VSS`` straps on M9, 2 um wide, running north to
        south
      - 16 ``VDD`` and 16 ``VSS`` straps on M6 along the slice
-     - C6
+     - C6 to C12
    * - Obstructions
      - M1 to M9
      - M1 to M6
-     - C6
+     - C6 to C12
    * - Routing layers
      - signals M1 to M7, M8 and M9 power only
      - signals M1 to M6
@@ -142,15 +142,15 @@ spine, so the 1,377 of them span about 275 um of the 562 um edge.
    * - Packet ingress
      - 143.388 um
      - 251.244 um
-     - C6
+     - C6 to C12
    * - Scatter fill
      - 251.436 um
      - 282.204 um
-     - C6
+     - C6 to C12
    * - AXI write
      - 282.396 um
      - 418.764 um
-     - C6
+     - C6 to C12
 
 ``make handoff`` writes the pin order for the neighbours as
 ``build/handoff/rxe_top/rxe_top.north_pins.txt``, from the top's abstract
@@ -170,8 +170,8 @@ West edge
 ~~~~~~~~~
 
 The west edge carries 164 pins on M4 and M6, all beside the north band
-(from 371.7 to 400.5 um in C6), where top wires can turn. From the north
-they are ``core_clk``, ``cfg_clk``, both resets, ``test_mode``,
+(from 371.7 to 400.5 um, C6 to C12), where top wires can turn. From the
+north they are ``core_clk``, ``cfg_clk``, both resets, ``test_mode``,
 ``scan_en``, the register port and the 37 scan inputs and outputs.
 
 Supplies and the drop analysis
@@ -179,8 +179,9 @@ Supplies and the drop analysis
 
 ``VDD`` (0.7 V nominal) and ``VSS`` enter on the top's M9 straps. The top's
 M8 and M9 mesh carries them down to M7 straps, which run every 10 um over
-the slices and meet the slices' M6 supply pins. The static drop limit of 3% a rail is shared as 1% for the slice and 2% for the
-top, because the drops of the two levels add.
+the slices and meet the slices' M6 supply pins. The static drop limit of
+3% a rail is shared as 1% for the slice and 2% for the top, because the
+drops of the two levels add.
 
 For the top's analysis we took the chip's bumps as one feed point a rail
 every 50 um each way on M9, on every fourth strap of the rail, each at the
@@ -227,24 +228,24 @@ top's grid at the slice contacts to 2%.
    * - Slice static drop, ideal contacts
      - ``VDD`` 0.47% (3.3 mV), ``VSS`` 0.39% (2.7 mV)
      - 1%
-     - C10
+     - C12
    * - Whole engine flat, worst cell
      - ``VDD`` 1.48% (10.4 mV), ``VSS`` 1.28% (8.9 mV)
      - 3%
-     - C10, own flat drop
+     - C12, own flat drop
    * - Whole engine flat, top's grid at the slice contacts
      - ``VDD`` 1.05% (7.3 mV), ``VSS`` 0.99% (6.9 mV)
      - 2%
-     - C10, own flat drop
+     - C12, own flat drop
    * - Top static drop in the sign-off command, at each slice's feed node
      - ``VDD`` 2.80% (19.6 mV), ``VSS`` 2.015% (14.1 mV)
      - 2%
-     - C10 (open item)
+     - C12 (open item)
    * - Power, workload at TT
-     - engine 248.96 mW, one slice 27.42 mW (release 1.1: 376.12 and
+     - engine 248.83 mW, one slice 27.42 mW (release 1.1: 376.12 and
        43.29 mW)
      -
-     - C10
+     - C12
 
 Clocks
 ------
@@ -273,33 +274,32 @@ outside delays in Port budgets.
      - Skew (SS)
      - Run
    * - ``core_clk``, top
-     - 563.3 ps
-     - 430.9 ps
-     - 356.6 ps
-     - 42.1 ps over all registers, 23.8 ps over the port registers
-     - C10
+     - 603.9 ps
+     - 450.7 ps
+     - 364.8 ps
+     - 46.5 ps over all registers, 13.7 ps over the port registers
+     - C12
    * - ``cfg_clk``, top
-     - 215.3 ps
-     - 162.7 ps
-     - 132.8 ps
-     - 1.5 ps over the port registers
-     - C10
+     - 195.4 ps
+     - 143.9 ps
+     - 115.0 ps
+     - 4.2 ps over the port registers
+     - C12
    * - ``core_clk``, slice on its own
      - 291.0 ps
      - 219.6 ps
      - 180.0 ps
      - 8.0 ps over the port registers
-     - C10
+     - C12
 
 The top's insertion delay is the sign-off command's mean arrival at the
 top's own registers; the slice's is its own run's. The own clock check
-(``check-clocks``) finds each slice's registers 25.4 to 41.7 ps before the
-top's mean at SS (the slices' clock pins at 227.0 to 243.3 ps, plus the
-slice's own 290.0 ps, against the top's 558.7 ps) and 7.8 to 18.9 ps before
-it at FF, within the 50 ps bar (C10). In release 1.0 they were within
-9.2 ps at SS (C6); the rebuilt slice tree is 8 ps faster and the top's
-16 ps slower. Flat timing across the hierarchy passes in both modes at SS
-and FF (C10).
+(``check-clocks``) finds each slice's registers 34.6 to 49.3 ps before the
+top's mean at SS (the slices' clock pins at 266.5 to 281.2 ps, plus the
+slice's own 290.0 ps, against the top's 605.8 ps) and 0.1 to 14.5 ps before
+it at FF (C12). That is within the 50 ps bar, but ``u_slice_5`` clears it by
+only 0.7 ps at SS. Flat timing across the hierarchy passes in both modes at
+SS and FF (C12).
 
 Resets
 ------
@@ -323,7 +323,8 @@ synchronizer of its own.
   flight at a core reset are forgotten by both ends. The host interface must
   take this same reset for its write port, and must never return a response
   after the reset for a write issued before it.
-* The outcome of each reset alone is given in the interface specification,
+* The outcome of each reset alone, including that of a register access
+  that a core reset meets, is given in the interface specification,
   Resets.
 * In functional use ``scan_en`` and ``test_mode`` are tied to 0.
 
@@ -372,13 +373,13 @@ Neither level has a combinational path from an input to an output. Every
 functional port of the top is registered next to its pin, except the two
 AXI ready inputs, which drive the load enables of the AW and W output
 registers at the head of the AXI output stage's 5-entry queue. The top
-meets every port budget in the sign-off run of C10: the worst output
-setup is +124.8 ps at SS (``axi_wdata[453]``) and the worst output hold
-+46.3 ps at FF (``reg_rdata[15]``). Timed flat, with the engine's mean
-clock arrival over the slices' registers too, the worst setup path keeps
-+17.1 ps at SS (own flat timing, C10). ``axi_awcache`` and ``axi_awprot``
-come from the AW output register, loaded with the address from
-``WRITE_ATTRIBUTES``.
+meets every port budget in the sign-off run of C12. The worst output setup
+is +120.1 ps at SS (``axi_wdata[459]``), the worst output hold +38.9 ps at
+FF (``reg_rdata[24]``) and the worst input hold +12.2 ps at FF
+(``reg_wdata[0]``). Timed flat, with the engine's mean clock arrival over
+the slices' registers too, the worst setup path keeps +17.1 ps at SS (own
+flat timing, C12). ``axi_awcache`` and ``axi_awprot`` come from the AW
+output register, loaded with the address from ``WRITE_ATTRIBUTES``.
 
 Scan
 ----
@@ -397,15 +398,15 @@ chain ``k`` of slice ``s``.
    * - 0 to 31 (four in each slice)
      - ``core_clk``
      - 3,293 flops each
-     - C10
+     - C12
    * - 32 to 35 (top)
      - ``core_clk``
-     - 2,824, 2,823, 2,823 and 2,823 flops
-     - C10
+     - 2,825, 2,824, 2,824 and 2,824 flops
+     - C12
    * - 36 (top)
      - ``cfg_clk``
      - 95 flops
-     - C10
+     - C12
 
 To shift, the tester holds ``test_mode`` and ``scan_en`` at 1 and both
 resets released at 1, and runs both clocks at 100 MHz. ``test_mode`` takes
@@ -413,9 +414,9 @@ the reset synchronizers out of the reset path, so the resets act directly
 in scan test. A load takes as many cycles as the longest chain, 3,293 cycles
 (32.9 us). The scan pins are timed in the ``shift`` mode with 400 ps outside
 delays. The own scan shift simulation passes a pattern through every chain
-of the final netlists of C10. The memories' clock gates are open in shift
-(their test enable is ``scan_en``), so the macros see the clock there as in
-release 1.1; they are on no chain.
+of the final netlists of C12. The memories' clock gates are open in shift
+(their test enable is ``scan_en``), so the macros see the running clock
+there. The gates are on no chain.
 
 Memories
 --------
@@ -454,11 +455,11 @@ level.
   registered.
 * The macros' simulation models are the project's own, because the kit's
   256x64 model ORs writes and its 128x64 model is an empty stub.
-* Since release 1.2 each macro's clock comes through a clock gate of its
-  own, enabled by the macro's chip enable, and a clock buffer beside its
-  clock pin (plan, Memory clock gates). An idle macro sees no clock edge;
-  the macro's Liberty charges its clock pin on every edge it sees, which
-  is what the gate saves. A chip that replaces the macros with their own
+* Each macro's clock comes through a clock gate of its own, enabled by the
+  macro's chip enable, and a clock buffer beside its clock pin (plan,
+  Memory clock gates). An idle macro sees no clock edge. The macro's
+  Liberty charges its clock pin on every edge it sees, which is what the
+  gate saves. A chip that replaces the macros with their own
   layouts keeps the gates: the memory needs no clock in a cycle in which
   ``ce_in`` is low.
 
@@ -494,9 +495,9 @@ their views into ``build/handoff/``. None of these views is committed.
      - the commit the views were copied from (one for both levels)
 
 The kit gives one extraction corner, so one SPEF serves SS, TT and FF
-alike. The nets of the hand-off SPEF sum to 263.13 pF at the top and
-121.89 pF in the slice (C10, the total of each net in the SPEF; the same
-sum gives 117.96 pF on release 1.1's slice).
+alike. The nets of the hand-off SPEF sum to 262.11 pF at the top and
+121.89 pF in the slice (C12, the total of each net in the SPEF). The same
+sum gives 117.96 pF on release 1.1's slice.
 
 Before it ends, ``make handoff`` checks the folder as an integrator would,
 and each check first fails on a bad input kept in ``tests/cases/``:
@@ -512,8 +513,8 @@ The top of the release is built on exactly the slice's released views and
 GDS. Its floorplan and clock tree read the slice's LEF and Liberty, its GDS
 merges the slice's GDS, and ``make handoff`` copies those same files into
 ``build/handoff/rxe_slice/``. The sign-off command's ``levels`` check ties
-the two levels. In C10 it passed for the top on the slice's own whole run
-of C10, which passed on the same GDS and RTL, and the slice files in the
+the two levels. In C12 it passed for the top on the slice's own whole run
+of C12, which passed on the same GDS and RTL, and the slice files in the
 top's inputs are those of the hand-off.
 
 .. list-table::
@@ -524,13 +525,13 @@ top's inputs are those of the hand-off.
      - Run
    * - ``rxe_slice.gds``
      - 191c3b0515d506a9 (release 1.1: af67408b92bd42bf)
-     - C10
+     - C10 to C12
    * - ``rxe_slice.lef``
      - d2ad58be0facc422 (unchanged since release 1.0)
-     - C6 to C10
+     - C6 to C12
    * - ``rxe_slice_SS.lib``
      - a72b795d2138fffe (release 1.1: 7485c83e09a7d61f)
-     - C10
+     - C10 to C12
 
 Neighbouring blocks
 -------------------
@@ -654,16 +655,16 @@ Open items
      -
    * - The top is not signed off. The release run of the top
        (``signoff run --release``) fails on the two ``ir`` rows below; the
-       slice's release run passes. Releases 1.0 and 1.1 failed their top
-       release runs on the same two rows (C7, C9).
-     - see "Power recovery of release 1.2"
-     - C11
+       slice's release run passes. Releases 1.0, 1.1 and 1.2 failed their
+       top release runs on the same two rows (C7, C9, C11).
+     - see "Register port at a core reset (release 1.3)"
+     - C13
    * - Top static drop at the node where the command feeds each slice's
        whole power into the top's grid. The own flat analysis stands in
        for it and passes.
      - ``VDD`` 2.80% (19.6 mV), ``VSS`` 2.015% (14.1 mV) against 2%
        (release 1.1: 4.43% and 3.17%)
-     - C10
+     - C12
    * - The memories' timing is typical only, so timing through them is an
        estimate at every corner, and chip assembly must place the memories'
        own layouts in the 48 empty cells.
@@ -671,10 +672,10 @@ Open items
      -
    * - One SPEF for every corner, because the kit gives one extraction
        corner.
-     - 263.13 pF of top nets at SS, TT and FF
-     - C10
+     - 262.11 pF of top nets at SS, TT and FF
+     - C12
    * - Both levels are larger than planned (the plan, Levels). The top's own
        count is locked at a ceiling of 28,000.
-     - slice 39,793 cells (plan 28,000), top 25,803 (plan 14,000), engine
-       344,147 synthesized and 496,340 placed (plan 238,000)
-     - C10
+     - slice 39,793 cells (plan 28,000), top 25,861 (plan 14,000), engine
+       344,205 synthesized and 494,164 placed (plan 238,000)
+     - C12

@@ -537,6 +537,46 @@ detailed router's count. Area is the placed design area with the memories
      - 0
      - 179,382
      - Power recovery of release 1.2
+   * - C12 slice
+     - release run of 1.3, clean checkout of commit beafdb0, same GDS as C10
+     - sign-off, SIGNOFF PASS (recorded); 27.415 mW
+     - +26.6 (SS)
+     - 0
+     - +30.5 (SS), +10.1 (FF)
+     - 1,184
+     - 0
+     - 12,299
+     - Register port at a core reset
+   * - C12 top
+     - release run of 1.3, clean checkout of commit beafdb0, register port mended, top laid out anew from RTL on C12's slice
+     - sign-off, SIGNOFF OPEN (ir pending, VDD 2.80%, VSS 2.015%); 248.83 mW
+     - +55.8 (SS)
+     - 0
+     - +38.8 (SS), +12.2 (FF)
+     - 118
+     - 0
+     - 179,257
+     - Register port at a core reset
+   * - C13 slice
+     - C12's build and clone at commit e53bd93 (C12's record)
+     - release run (``--release``), SIGNOFF PASS, figures equal to the record
+     - +26.6 (SS)
+     - 0
+     - +30.5 (SS), +10.1 (FF)
+     - 1,184
+     - 0
+     - 12,299
+     - Register port at a core reset
+   * - C13 top
+     - C12's build and clone at commit e53bd93 (C12's record)
+     - release run (``--release``), SIGNOFF FAIL on the two ir rows alone, figures equal to the record
+     - +55.8 (SS)
+     - 0
+     - +38.8 (SS), +12.2 (FF)
+     - 118
+     - 0
+     - 179,257
+     - Register port at a core reset
 
 The first synthesis of the slice, which set the slice's outline, is in
 "Slice outline from the first synthesis", and the early sign-off runs of the

@@ -11,53 +11,61 @@ slices (`rxe_slice`, four `fakeram_256x64` staging macros and two
 `fakeram7_128x64` cache macros each) under a shared top (`rxe_top`), on ASAP7
 at 1.0 GHz.
 
-![Routed top of release 1.2 (release run C10): eight slices beside the spine, north band with the ports](doc/images/rxe_top.png)
+![Routed top of release 1.3 (release run C12): eight slices beside the spine, north band with the ports](doc/images/rxe_top.png)
 
-![Routed slice of release 1.2 (release run C10): four staging and two cache macros at the west end](doc/images/rxe_slice.png)
+![Routed slice of releases 1.2 and 1.3 (release runs C10 and C12, the same GDS): four staging and two cache macros at the west end](doc/images/rxe_slice.png)
 
 Staging is banked as four `fakeram_256x64` side by side, enabled together with
 one address, so the withdrawn 256x128 shape is replaced without a bank select
 and the staging read stays one cycle.
 
-**Status.** Release 1.2 is commit `b3b81b1`. Later commits add its record
-(`runs/signoff.csv`), the pending rows' new reasons, a script that splits
-the power table by group and documents; none changes an input of the
-build, so every view of the release rebuilds from that commit. Release 1.2 gates each memory's clock with its
-chip enable. In release 1.1 the six macros of a slice were clocked on every
-cycle, and the kit's Liberty charges a macro's clock pin on every edge
-whether the macro is enabled or not: 16.1 mW of a slice's 43.3 mW, while the
-workload enables the macros in about 1% of cycles. Each macro now has a
-clock gate of its own, enabled by the signal that drives its `ce_in`, and a
-clock buffer between gate and pin (plan, Memory clock gates). Release 1.1's
-register `WRITE_ATTRIBUTES` is now in the source, so both levels are built
-anew from RTL; the slice's outline, pins and pin order, the macros' places
-and the top's floorplan and pin order are those of 1.1.
+**Status.** Release 1.3 is commit `beafdb0`. Later commits add its record
+(`runs/signoff.csv`), the run record and documents; none changes an input
+of the build, so every view of the release rebuilds from that commit.
+Release 1.3 changes the register port alone. A core reset that met a
+register access could end it with `reg_error` while a write still took
+effect, and a read finished just before the reset could come back as 0
+without an error. The core side now decides alone what becomes of such an
+access, so it either ends with `reg_error` and changes nothing or runs
+normally, and a clean acknowledge carries its own read data (interface
+specification, Resets; plan, Register port; `runs/register_port.rst`).
+The slice is release 1.2's (the same GDS, LEF and views), and the top is
+laid out anew from RTL on the same floorplan and pin order.
 
-The release run C10 (`make signoff` on a clean checkout of `b3b81b1`) gave
+Release 1.2 (commit `b3b81b1`) gated each memory's clock with its chip
+enable. The kit's Liberty charges a macro's clock pin on every edge whether
+the macro is enabled or not, and the workload enables the macros in about 1%
+of cycles, so each macro has a clock gate of its own, enabled by the signal
+that drives its `ce_in`, and a clock buffer between gate and pin (plan,
+Memory clock gates).
+
+The release run C12 (`make signoff` on a clean checkout of `beafdb0`) gave
 SIGNOFF PASS for the slice and SIGNOFF OPEN for the top: every check of the
 top passes but `ir`, whose two rows stand in `signoff/pending` as limits of
 the sign-off command, which feeds each slice's whole power into the top's
-grid at one node. With the slices' power down from 43.3 to 27.4 mW that
-node now reads VDD 2.80% and VSS 2.015% against the top's 2% (4.43% and
-3.17% in 1.1); the project's own flat drop analysis of the whole engine
-stands in for them and gives 1.48% at the worst cell and 1.05% at the slice
-contacts (3% and 2%). **The top is therefore not signed off.** The release
-runs C11 (`signoff run --release` on each level, on the build of C10 with
-its record) are in `runs/power_recovery.rst`: the slice's gave SIGNOFF PASS
-(28 passed, record 17 of 17) and the top's SIGNOFF FAIL on the two `ir`
-rows alone (28 passed, record 18 of 18), as a release run must while those
-rows stand.
+grid at one node. That node reads VDD 2.80% and VSS 2.015% against the
+top's 2%, as in release 1.2; the project's own flat drop analysis of the
+whole engine stands in for them and gives 1.48% at the worst cell and 1.05%
+at the slice contacts (3% and 2%). **The top is therefore not signed off.**
+The release runs C13 (`signoff run --release` on each level, on the build
+of C12 at commit `e53bd93` with its record) gave SIGNOFF PASS for the slice
+(29 passed, record 17 of 17) and SIGNOFF FAIL for the top on the two `ir`
+rows alone (29 passed, record 18 of 18), as a release run must while those
+rows stand (`runs/register_port.rst`).
 
 Release 1.1 is commit `7032371` (a functional ECO on the routed top of
-release 1.0, recorded in `runs/eco.rst`) and release 1.0 is commit
-`df74998`. Each stays buildable: `git checkout 7032371` (or `df74998`) and
-`make signoff` rebuild and judge it as its release run did (C8, C7).
+release 1.0, recorded in `runs/eco.rst`; its scripts and patches stand in
+`eco/` and run at that commit) and release 1.0 is commit `df74998`. Each
+release stays buildable: `git checkout b3b81b1` (or `7032371`, `df74998`)
+and `make signoff` rebuild and judge it as its release run did (C10, C8,
+C7).
 
 ## Power, release 1.1 and 1.2
 
-The sign-off command's `power` check at TT on the locked bench's `workload`
-run. Each slice's figure includes the specification's 3 mW a macro for IR
-analysis (18 mW), which the command adds.
+The sign-off command's `power` check at TT on the bench's `workload` run.
+Each slice's figure includes the specification's 3 mW a macro for IR
+analysis (18 mW), which the command adds. Release 1.3 keeps 1.2's slice,
+and its engine draws 248.83 mW (C12).
 
 | Figure | Release 1.1 (C8) | Release 1.2 (C10) | Change |
 |---|---|---|---|
@@ -75,77 +83,97 @@ what failed on the way are in `runs/power_recovery.rst`.
 ## Targets and results
 
 Figures come from the runs named in the last column (see `runs/runs.rst`
-and `runs/power_recovery.rst`). C10 is `make signoff THREADS=8
-SIGNOFF_OPTIONS=--record` on a clean checkout of commit `b3b81b1`; the own
+and `runs/register_port.rst`). C12 is `make signoff THREADS=8
+SIGNOFF_OPTIONS=--record` on a clean checkout of commit `beafdb0`; the own
 checks named below ran inside it, and `runs/signoff.csv` is its record.
 Figures that rest on the memories' typical-only timing views are estimates.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup, slice, SS 0.63 V 100 C | slack >= 0 at 1.0 GHz, 30 ps uncertainty, 5% OCV | func +26.6 ps; shift +9,026.5 ps at its 10 ns period | C10 slice sign-off slack |
-| core_clk hold, slice | slack >= 0 | +10.1 ps at FF, +30.5 ps at SS (both modes) | C10 slice sign-off slack |
-| core_clk setup and hold, top on the slice's views | slack >= 0 | setup +48.3 ps (SS), hold +6.7 ps (FF), +37.9 ps (SS) | C10 top sign-off slack |
-| Flat timing across the hierarchy | setup and hold >= 0 | func SS +17.1 / +26.5; func FF +193.9 / +10.5; shift SS +511.5 / +29.3; shift FF +777.6 / +10.5 ps | C10, own flat timing |
-| Small-message latency, ingress to AXI | at most 13 cycles | 11 edges from the edge that takes the beat, on RTL and on the final netlists of both levels | C10 bench and gatesim `latency` |
-| Sustained write throughput | at least 900 W beats per 1,000 cycles | 940, on RTL and on the final netlists of both levels; every bench cycle count equal to 1.1's (25,544) | C10 bench and gatesim `workload` |
-| Port register skew | at most 50 ps | slice 9.9 ps, top 23.8 ps (core_clk, worst corner) | C10 sign-off clocks |
-| SLVT share | at most 32% of cells | slice 1.6% of 54,392, top 4.5% of 61,204 | C10, own threshold check |
-| Outline | slice at most 21,330 um2, top at most 225,900 um2 | slice 21,310 um2 (250.56 x 85.05 um), top 225,694 um2 (562.14 x 401.49 um), as 1.1 | C10 sign-off goals |
-| Starting utilization, slice | 52% | 52.7% (cells 7,498 um2 and memories 3,531 um2 in 20,949 um2 of core, after scan) | C10, own floorplan check |
-| Static IR drop, slice share | at most 1% | VDD 0.47% (3.3 mV), VSS 0.39% (2.7 mV) | C10 slice sign-off ir |
-| Static IR drop, whole engine flat | at most 3% at a cell; top's grid at the slice contacts at most 2% | VDD 1.48% and 1.05%, VSS 1.28% and 0.99% | C10, own flat drop |
-| Static IR drop, top, sign-off command | at most 2% | **VDD 2.80% (19.6 mV) at `u_slice_7`, VSS 2.015% (14.1 mV) at `u_slice_0`, at the one node where each slice's power enters**; pending as a limit of the command | C10 top sign-off ir |
-| Power, workload at TT (goals of release 1.2) | slice at most 30.0 mW, engine at most 270 mW | slice 27.42 mW, engine 248.96 mW | C10 sign-off power and goals |
-| Slice cells | plan estimate 28,000 | 39,793 synthesized (13,172 flops) at four queues; 54,392 placed | C10 sign-off size, own threshold check |
-| Top's own cells | plan estimate 14,000; ceiling 28,000 | 25,803 synthesized; 61,204 placed with buffers, clock tree and taps | C10 sign-off size, own threshold check |
-| Engine cells, all levels | plan estimate 238,000 | 344,147 synthesized, 496,340 placed (and 48 macros) | C10 (top plus eight slices) |
-| Routing, LVS and DRC | clean, no class beyond a stock block's | clean at both levels | C10 sign-off routing, lvs, drc |
-| Withdrawn 256x128 shape | in no netlist, LEF, DEF or GDS | absent from the 230 files of the build and the 20 of the hand-off | C10, own `check-macro` and `make handoff` |
-| Scan chains | every flop, one clock domain a chain | slice 4 chains, 13,172 flops; top 37 chains, 116,764 flops with the slices' | C10, own scan shift simulation |
-| Coverage | 90% of lines and branches | top: lines 99.59%, branches 98.86%; slice: 100%, 99.03% | C10 sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30, 20 of 20; slice 29 of 30, 20 of 20 | C10 sign-off mutants |
+| core_clk setup, slice, SS 0.63 V 100 C | slack >= 0 at 1.0 GHz, 30 ps uncertainty, 5% OCV | func +26.6 ps; shift +9,026.5 ps at its 10 ns period | C12 slice sign-off slack |
+| core_clk hold, slice | slack >= 0 | +10.1 ps at FF, +30.5 ps at SS (both modes) | C12 slice sign-off slack |
+| core_clk setup and hold, top on the slice's views | slack >= 0 | setup +55.8 ps (SS), hold +12.2 ps (FF), +38.8 ps (SS) | C12 top sign-off slack |
+| Flat timing across the hierarchy | setup and hold >= 0 | func SS +17.1 / +31.9; func FF +186.5 / +10.5; shift SS +505.3 / +31.9; shift FF +771.7 / +10.5 ps | C12, own flat timing |
+| Small-message latency, ingress to AXI | at most 13 cycles | 11 edges from the edge that takes the beat, on RTL and on the final netlists of both levels | C12 bench and gatesim `latency` |
+| Sustained write throughput | at least 900 W beats per 1,000 cycles | 940, on RTL and on the final netlists of both levels; every `workload` cycle count equal to 1.1's (25,544) | C12 bench and gatesim `workload` |
+| Port register skew | at most 50 ps | slice 9.9 ps, top 13.7 ps (core_clk, worst corner) | C12 sign-off clocks |
+| SLVT share | at most 32% of cells | slice 1.6% of 54,392, top 4.5% of 59,028 | C12, own threshold check |
+| Outline | slice at most 21,330 um2, top at most 225,900 um2 | slice 21,310 um2 (250.56 x 85.05 um), top 225,694 um2 (562.14 x 401.49 um), as 1.1 | C12 sign-off goals |
+| Starting utilization, slice | 52% | 52.7% (cells 7,498 um2 and memories 3,531 um2 in 20,949 um2 of core, after scan) | C12, own floorplan check |
+| Static IR drop, slice share | at most 1% | VDD 0.47% (3.3 mV), VSS 0.39% (2.7 mV) | C12 slice sign-off ir |
+| Static IR drop, whole engine flat | at most 3% at a cell; top's grid at the slice contacts at most 2% | VDD 1.48% and 1.05%, VSS 1.28% and 0.99% | C12, own flat drop |
+| Static IR drop, top, sign-off command | at most 2% | **VDD 2.80% (19.6 mV) at `u_slice_7`, VSS 2.015% (14.1 mV) at `u_slice_0`, at the one node where each slice's power enters**; pending as a limit of the command | C12 top sign-off ir |
+| Power, workload at TT (goals of release 1.2) | slice at most 30.0 mW, engine at most 270 mW | slice 27.42 mW, engine 248.83 mW | C12 sign-off power and goals |
+| Slice cells | plan estimate 28,000 | 39,793 synthesized (13,172 flops) at four queues; 54,392 placed | C12 sign-off size, own threshold check |
+| Top's own cells | plan estimate 14,000; ceiling 28,000 | 25,861 synthesized; 59,028 placed with buffers, clock tree and taps | C12 sign-off size, own threshold check |
+| Engine cells, all levels | plan estimate 238,000 | 344,205 synthesized, 494,164 placed (and 48 macros) | C12 (top plus eight slices) |
+| Routing, LVS and DRC | clean, no class beyond a stock block's | clean at both levels | C12 sign-off routing, lvs, drc |
+| Withdrawn 256x128 shape | in no netlist, LEF, DEF or GDS | absent from the 230 files of the build and the 20 of the hand-off | C12, own `check-macro` and `make handoff` |
+| Scan chains | every flop, one clock domain a chain | slice 4 chains, 13,172 flops; top 37 chains, 116,768 flops with the slices' | C12, own scan shift simulation |
+| Coverage | 90% of lines and branches | top: lines 99.59%, branches 98.87%; slice: 100%, 99.03% | C12 sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30, 20 of 20; slice 29 of 30, 20 of 20 | C12 sign-off mutants |
 | CI time | 20 minutes | 11 min 42 s for `.ci/run` on a clean clone on an idle machine; 13 min 49 s beside the release run | CI `a962fb2`; CI `4a9f1e0` (`runs/ci_time.rst`) |
 
 ## Closed
 
+- Release 1.3: a register access met by a core reset either ends with
+  `reg_error` and changes nothing, or runs normally; it never does both,
+  and a clean acknowledge carries the access's own read data. The bench
+  run `core_reset` meets a write of `ENABLE_LO` with resets of 4, 6 and 8
+  cycles at each core cycle from 0 to 8 cycles after `reg_req`, and a read
+  of `ID` from 12 to 32; it failed on release 1.2's register port and
+  passes on 1.3's (`runs/register_port.rst`). The interface specification
+  (Resets) states the outcome and the window of two `cfg_clk` cycles after
+  the assertion in which a request may meet either rule.
+- The interface specification states the engine's behaviour where it was
+  false or open: the idle W cycle after a one-beat scatter burst at a 4 KB
+  boundary, when `pkt_ready` falls at a reset and at a framing close, when
+  the enable and the split point are sampled, data writes in message
+  order, `PRODUCER`, which counters saturate and which wrap, byte counts
+  under write errors, the descriptor posting window, the share check's
+  delay, base writes in flight, the latency edges, `reg_rdata` of a write
+  and the write-response latency that the throughput figure assumes.
+- The top is laid out anew from RTL with the slice of release 1.2, and
+  every check of both levels passes but the top's two `ir` rows (C12). The
+  slice's GDS, LEF and views are 1.2's.
 - Release 1.2: each memory's clock is gated by its chip enable, one
   `ICGx1` and one `BUFx6f` a macro; the enable is the chip enable itself,
   so the gate is open in exactly the cycles in which `ce_in` is high, and
   the gate is open in scan shift. The slice draws 27.42 mW against the goal
-  of 30.0 and 1.1's 43.29 (C10). The engine draws 248.96 mW
-  against the goal of 270 and 1.1's 376.1 (C10).
+  of 30.0 and 1.1's 43.29, and the engine 248.83 mW against the goal of 270
+  and 1.1's 376.1 (C12).
 - The layout scripts find the gates by query and place them in the macros'
   pin channels; the clock tree step taps each gate from the tree and then
   at the level that brings the macro pin nearest the registers' mean
   arrival. The macro pins stay within 10 ps at SS and 15 ps at FF of every
   register that takes their read data, the gate's enable keeps at least
   +76.7 ps at SS, and hold at the macro inputs at FF is at least +36.8 ps
-  (1.1: +36.2 ps) (`runs/power_recovery.rst`).
-- Release 1.1 is in the source (RTL and model), the bench is 1.1's from
-  the locked set, `rxe_top`'s allow list drops `axi_awcache` and
-  `axi_awprot`, and the ECO's stage, configuration and patches left main;
-  `runs/eco.rst` stays as the record of 1.1. The design review's findings
-  P1 to P3 on the plan of 1.2 are fixed (`doc/design_review.rst`).
-- Every bench cycle count equals 1.1's (25,544 cycles, latency 11, 940 W
-  beats per 1,000 cycles) on RTL and on both final netlists (C10 `bench`
-  and `gatesim`).
-- CI judges `rxe_slice` and `rxe_top` as for release 1.0 and took 11 min
-  42 s on a clean clone of `a962fb2` on an idle machine, and 13 min 49 s on
-  `4a9f1e0` beside the release run (`runs/ci_time.rst`).
+  (1.1: +36.2 ps) (`runs/power_recovery.rst`; C12's record of the
+  memories' paths gives the same figures).
+- Release 1.1 is in the source (RTL and model), `rxe_top`'s allow list
+  drops `axi_awcache` and `axi_awprot`, and the ECO's stage and patches
+  stand in `eco/` outside the build (they run at `7032371`); `runs/eco.rst`
+  stays as the record of 1.1. The design review's findings P1 to P3 on the
+  plan of 1.2 are fixed (`doc/design_review.rst`).
+- Every cycle count of the `workload` run equals 1.1's (25,544 cycles,
+  latency 11, 940 W beats per 1,000 cycles) on RTL and on both final
+  netlists (C12 `bench` and `gatesim`).
+- CI judges `rxe_slice` and `rxe_top` as for release 1.0 (CI time in the
+  table above and in `runs/ci_time.rst`).
 - Release 1.0's and 1.1's closed items stand (`runs/closure.rst`,
   `runs/eco.rst`).
 
 ## Open items
 
-- The top is not signed off: its two `ir` rows stand open (C10), so its
-  release run fails on them (C11). The slice is signed off, and its release
-  run passes (C11).
+- The top is not signed off: its two `ir` rows stand open (C12), so its
+  release run fails on them (C13). The slice is signed off, and its release
+  run passes (C13).
 - Top IR drop in the sign-off command: only the node at which the command
   feeds each slice's whole power exceeds the top's 2% (VDD 2.80% at
-  `u_slice_7`, VSS 2.015% at `u_slice_0`, C10). Gating the memories' clocks
-  brought the slice from 43.3 to 27.4 mW and the node from 4.43% and 3.17%
-  down, but not under 2%. The flat analysis stands in for it and passes
-  with room (1.48% and 1.05% VDD, 1.28% and 0.99% VSS).
+  `u_slice_7`, VSS 2.015% at `u_slice_0`, C12, as in C10). Gating the
+  memories' clocks brought the slice from 43.3 to 27.4 mW and the node from
+  4.43% and 3.17% down, but not under 2%. The flat analysis stands in for
+  it and passes with room (1.48% and 1.05% VDD, 1.28% and 0.99% VSS).
 - A top run of the sign-off command that finds no run of the slice in the
   slice's default folder counts the slices at no power, with only a note,
   and its `ir` then passes (0.80% in a try of C9). `make signoff` runs the
@@ -165,9 +193,32 @@ Figures that rest on the memories' typical-only timing views are estimates.
   pins and at every register that takes their read data, but not at the
   registers that launch their inputs; those arrivals are seen only through
   the input slacks (setup and hold), not as a skew figure.
-- Hold at the top is +6.7 ps at FF (C10), less than 1.1's +9.7 ps, on a
-  path from the port `reg_wdata[27]` into the register port's input
-  register.
+- Hold at the top is +12.2 ps at FF (C12), on a path from the port
+  `reg_wdata[0]` into the register port's input register.
+- The top's tree in C12 reaches its own registers at 605.8 ps at SS, 40 ps
+  later than in C10, so the slices' registers lie 34.6 to 49.3 ps before
+  the top's mean (own clock check); `u_slice_5` clears the 50 ps bar by
+  only 0.7 ps. Flat timing across the hierarchy passes (+17.1 ps setup,
+  +10.5 ps hold), but the next top layout may cross the bar.
+- The register port's cases at a core reset run at one offset between the
+  bench's clocks (1.37 ns), so the reset's 1 ns steps meet five phases of
+  `cfg_clk`, not every phase, and the simulator resolves every
+  synchronizer sample one way. The window of two `cfg_clk` cycles is
+  derived from the synchronizer stages (plan, Register port); a probe at
+  the bench's phase agrees with it. No sign-off mutant fell on the new
+  block counter, so no run shows which shorter count would still pass.
+- The port's read data and error registers have no reset, so that an
+  acknowledge in flight at a core reset keeps its data. Software cannot
+  read them, and we take the interface specification's rule that every
+  core-domain register returns to its reset value (Resets) to mean the
+  registers of the register map.
+- The testbench's fetcher still counts a scatter entry as checked 24
+  cycles after it is taken, a delay that the interface specification no
+  longer promises (the engine keeps no fixed bound). The integration notes'
+  step that waits for `STARTED` to equal `PRODUCER` before moving a ring
+  may not mean that the queue is quiet: a first beat that has left the
+  dispatcher can still wait in the slice's input buffer. Both were found
+  by reading, not by a run.
 - The flat analysis takes the bumps as ideal points and the memories as
   loads spread over their supply pins.
 - The cell counts exceed the plan's estimates. The plan (Levels) gives the
@@ -185,10 +236,10 @@ Figures that rest on the memories' typical-only timing views are estimates.
   rather than one per corner.
 - The DRC deck ran on 468 of the top's 2,337 windows and 47 of the
   slice's 234, as the command samples them.
-- `signoff run` in a clean clone outside this checkout's folder finds no
-  locked limits to compare (its `lock` check is then not applicable); the
-  `lock` check was run on this checkout and passes.
-- Weaknesses of release 1.1's bench, now the locked bench: no run cuts a
+- `signoff run` in a clean clone placed where the locked limits cannot be
+  found has none to compare (its `lock` check is then not applicable). C12
+  ran in a clone beside this checkout, where its `lock` check passed.
+- Weaknesses of release 1.1's bench: no run cuts a
   register write of `WRITE_ATTRIBUTES` by a reset; the in-flight case of
   the rule is reached only while the `stalls` run holds W ready high for
   about 250 cycles; the rule's edges rely on the bench's `cfg_clk` edges
@@ -202,10 +253,13 @@ Figures that rest on the memories' typical-only timing views are estimates.
 The RTL of commit `ca4a70a` was frozen. Later commits change `rtl/` only
 for a named reason: `2080625`, for the hang that the bench run `stalls`
 shows on a full inline room; `a07c9d9`, release 1.1's register folded into
-the source from its ECO patch; and `c9acc8e`, release 1.2's memory clock
-gates. `tb/` stands locked with the specification's limits (release 1.1's
-bench). Any further RTL change needs a reason from a sign-off report, a
-review finding or a failing test, named in its commit.
+the source from its ECO patch; `c9acc8e`, release 1.2's memory clock
+gates; and `12f75cb`, the register port at a core reset, for the cases of
+the bench run `core_reset` that failed before it (`3f39b7e`). `tb/` stands
+locked with the specification's limits, except the top-level bench
+`tb/rxe_tb.sv`, which is the project's. Any further RTL change needs a
+reason from a sign-off report, a review finding or a failing test, named in
+its commit.
 
 ## Repository
 
@@ -222,6 +276,7 @@ review finding or a failing test, named in its commit.
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools, with their versions and which tool runs each step (see `tools/README.rst`) |
 | `signoff/` | Sign-off configurations per level, the specification's limits, bump and contact points, and `pending` (open items) |
 | `runs/` | Table of runs and a record of each run that decided something |
+| `eco/` | The functional ECO of release 1.1 (layout stage, cell map, RTL, model and bench patches); it runs at commit `7032371` and is outside this tree's build and CI |
 | `tests/cases/` | Bad inputs that show each own check failing, and the model-check traces |
 
 ## Building
