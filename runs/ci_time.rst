@@ -311,3 +311,24 @@ empty build folder, on an otherwise idle machine. It passed in 11 min 42 s
    ci-signoff-top     PASS   700 s  build/ci/ci-signoff-top.log
    ci-signoff-slice   PASS   318 s  build/ci/ci-signoff-slice.log
    ci-flow            PASS   226 s  build/ci/ci-flow.log
+
+CI of release 1.3
+-----------------
+
+``.ci/run`` ran on a clean clone of commit ``9ddcfcc`` (release 1.3 with
+its record and documents) beside this checkout, under ``env -i`` with an
+empty HOME and an empty build folder, on an otherwise idle machine. It
+passed in 14 min 52 s (892 s, from the shell's clock; 8.8 GB at most in
+one process):
+
+.. code-block:: text
+
+   ci-flow            PASS   292 s  build/ci/ci-flow.log
+   ci-signoff-slice   PASS   453 s  build/ci/ci-signoff-slice.log
+   ci-signoff-top     PASS   887 s  build/ci/ci-signoff-top.log
+
+The top's part is 187 s longer than for release 1.2 on an idle machine
+(700 s). The bench run ``core_reset`` now opens with 90 register accesses
+met by a core reset, which every mutant of the top's and the slice's
+``mutants`` check runs again. In this clone the ``lock`` check found the
+locked set and passed.
