@@ -329,6 +329,7 @@ one process):
 
 The top's part is 187 s longer than for release 1.2 on an idle machine
 (700 s). The bench run ``core_reset`` now opens with 90 register accesses
-met by a core reset, which every mutant of the top's and the slice's
-``mutants`` check runs again. In this clone the ``lock`` check found the
+met by a core reset, and the ``mutants`` check runs the bench again for
+its mutants; we take that to be the cause, but did not time the parts of
+the check. In this clone the ``lock`` check found the
 locked set and passed.

@@ -112,7 +112,7 @@ Figures that rest on the memories' typical-only timing views are estimates.
 | Scan chains | every flop, one clock domain a chain | slice 4 chains, 13,172 flops; top 37 chains, 116,768 flops with the slices' | C12, own scan shift simulation |
 | Coverage | 90% of lines and branches | top: lines 99.59%, branches 98.87%; slice: 100%, 99.03% | C12 sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | top 30 of 30, 20 of 20; slice 29 of 30, 20 of 20 | C12 sign-off mutants |
-| CI time | 20 minutes | 14 min 52 s for `.ci/run` on a clean clone on an idle machine (release 1.2: 11 min 42 s; the new `core_reset` cases run in every mutant) | CI `9ddcfcc` (`runs/ci_time.rst`) |
+| CI time | 20 minutes | 14 min 52 s for `.ci/run` on a clean clone on an idle machine (release 1.2: 11 min 42 s; the top's mutants take longer with the new `core_reset` cases) | CI `9ddcfcc` (`runs/ci_time.rst`) |
 
 ## Closed
 
