@@ -90,8 +90,11 @@ Framing rules, applied at the dispatcher:
      - Outcome
    * - A first beat while a message is open
      - The open message is closed with status framing. The first beat starts a
-       new message. ``pkt_ready`` is low for one cycle, at the second edge
-       after the one that takes the first beat.
+       new message. ``pkt_ready`` is low for one cycle, at the edge that
+       follows the next edge with ``pkt_ready`` high after the one that takes
+       the first beat. That is the second edge after the one that takes the
+       first beat, or one edge later for each edge in between at which
+       ``pkt_ready`` is low, for a credit wait or an earlier close.
    * - A last beat before beat ``max(1, ceil(length / 64)) - 1``
      - The message is closed with status framing. The beat's bytes are not
        written.
