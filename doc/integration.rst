@@ -10,13 +10,12 @@ are specified in the interface specification, and the floorplan, clocking
 and budgets are derived in the plan. These notes give what the chip and the
 neighbouring blocks need from us and owe us.
 
-Release 1.3 is commit beafdb0. It changes only the register port, whose
-core side alone now decides the outcome of a register access that a core
-reset meets (interface specification, Resets, and plan, Register port).
-The slice is that of release 1.2, with the same GDS, LEF and views, and the
-top was laid out anew from RTL on the same floorplan and pin order. The
-release run C12 (``make signoff`` on a clean checkout of beafdb0) built the
-views described here. It gave SIGNOFF PASS for the slice and SIGNOFF OPEN
+Release 1.3 is commit beafdb0. Its slice is that of release 1.2, with the
+same GDS, LEF and views, and its top is laid out from RTL on the same
+floorplan and pin order. A register access that a core reset meets ends as
+the interface specification (Resets) states and the plan (Register port)
+derives. The release run C12 (``make signoff`` on a clean checkout of
+beafdb0) built the views described here. It gave SIGNOFF PASS for the slice and SIGNOFF OPEN
 for the top, on ``ir`` alone. The release runs C13 judge the same views
 with ``signoff run --release``.
 
@@ -655,15 +654,13 @@ Open items
      -
    * - The top is not signed off. The release run of the top
        (``signoff run --release``) fails on the two ``ir`` rows below; the
-       slice's release run passes. Releases 1.0, 1.1 and 1.2 failed their
-       top release runs on the same two rows (C7, C9, C11).
+       slice's release run passes.
      - see "Register port at a core reset (release 1.3)"
      - C13
    * - Top static drop at the node where the command feeds each slice's
        whole power into the top's grid. The own flat analysis stands in
        for it and passes.
      - ``VDD`` 2.80% (19.6 mV), ``VSS`` 2.015% (14.1 mV) against 2%
-       (release 1.1: 4.43% and 3.17%)
      - C12
    * - The memories' timing is typical only, so timing through them is an
        estimate at every corner, and chip assembly must place the memories'
@@ -679,3 +676,9 @@ Open items
      - slice 39,793 cells (plan 28,000), top 25,861 (plan 14,000), engine
        344,205 synthesized and 494,164 placed (plan 238,000)
      - C12
+   * - The edge of ``pkt_ready``'s low cycle at a close by a first beat
+       (interface specification, Packet ingress) is checked by a simulation
+       of the dispatcher alone, not by a bench run of the whole engine,
+       which counts the low cycles but not their edges.
+     -
+     -

@@ -17,68 +17,57 @@ at 1.0 GHz.
 
 Staging is banked as four `fakeram_256x64` side by side, enabled together with
 one address, so the withdrawn 256x128 shape is replaced without a bank select
-and the staging read stays one cycle.
+and the staging read stays one cycle. Each macro's clock is gated by its
+chip enable (one `ICGx1` and one `BUFx6f` a macro), so a macro's clock pin
+sees an edge only in a cycle in which the macro is enabled, and the gate is
+open in scan shift (plan, Memory clock gates).
 
 **Status.** Release 1.3 is commit `beafdb0`. Later commits add its record
-(`runs/signoff.csv`), the run record and documents; none changes an input
-of the build, so every view of the release rebuilds from that commit.
-Release 1.3 changes the register port alone. A core reset that met a
-register access could end it with `reg_error` while a write still took
-effect, and a read finished just before the reset could come back as 0
-without an error. The core side now decides alone what becomes of such an
-access, so it either ends with `reg_error` and changes nothing or runs
-normally, and a clean acknowledge carries its own read data (interface
-specification, Resets; plan, Register port; `runs/register_port.rst`).
-The slice is release 1.2's (the same GDS, LEF and views), and the top is
-laid out anew from RTL on the same floorplan and pin order.
-
-Release 1.2 (commit `b3b81b1`) gated each memory's clock with its chip
-enable. The kit's Liberty charges a macro's clock pin on every edge whether
-the macro is enabled or not, and the workload enables the macros in about 1%
-of cycles, so each macro has a clock gate of its own, enabled by the signal
-that drives its `ce_in`, and a clock buffer between gate and pin (plan,
-Memory clock gates).
+(`runs/signoff.csv`), run records and documents; none changes an input of
+the build, so every view of the release rebuilds from that commit. The slice
+is release 1.2's (the same GDS, LEF and views); the top is laid out from RTL
+on the same floorplan and pin order. A register access that a core reset
+meets either ends with `reg_error` and changes nothing or runs normally, and
+a clean acknowledge carries the access's own read data (interface
+specification, Resets; plan, Register port).
 
 The release run C12 (`make signoff` on a clean checkout of `beafdb0`) gave
-SIGNOFF PASS for the slice and SIGNOFF OPEN for the top: every check of the
+SIGNOFF PASS for the slice and SIGNOFF OPEN for the top. Every check of the
 top passes but `ir`, whose two rows stand in `signoff/pending` as limits of
 the sign-off command, which feeds each slice's whole power into the top's
-grid at one node. That node reads VDD 2.80% and VSS 2.015% against the
-top's 2%, as in release 1.2; the project's own flat drop analysis of the
-whole engine stands in for them and gives 1.48% at the worst cell and 1.05%
-at the slice contacts (3% and 2%). **The top is therefore not signed off.**
-The release runs C13 (`signoff run --release` on each level, on the build
-of C12 at commit `e53bd93` with its record) gave SIGNOFF PASS for the slice
+grid at one node: that node reads VDD 2.80% and VSS 2.015% against the
+top's 2%. The project's own flat drop analysis of the whole engine stands
+in for them and gives 1.48% at the worst cell and 1.05% at the slice
+contacts (limits 3% and 2%). **The top is therefore not signed off.** The
+release runs C13 (`signoff run --release` on each level, on the build of
+C12 at commit `e53bd93` with its record) gave SIGNOFF PASS for the slice
 (29 passed, record 17 of 17) and SIGNOFF FAIL for the top on the two `ir`
 rows alone (29 passed, record 18 of 18), as a release run must while those
 rows stand (`runs/register_port.rst`).
 
-Release 1.1 is commit `7032371` (a functional ECO on the routed top of
-release 1.0, recorded in `runs/eco.rst`; its scripts and patches stand in
-`eco/` and run at that commit) and release 1.0 is commit `df74998`. Each
-release stays buildable: `git checkout b3b81b1` (or `7032371`, `df74998`)
-and `make signoff` rebuild and judge it as its release run did (C10, C8,
-C7).
+Earlier releases stay buildable from their commits: 1.2 `b3b81b1`, 1.1
+`7032371` (a functional ECO on the routed top of 1.0; its stage and patches
+stand in `eco/` and run at that commit) and 1.0 `df74998`. `git checkout`
+of one and `make signoff` rebuild and judge it as its release run did (C10,
+C8, C7).
 
-## Power, release 1.1 and 1.2
+## Power
 
 The sign-off command's `power` check at TT on the bench's `workload` run.
 Each slice's figure includes the specification's 3 mW a macro for IR
-analysis (18 mW), which the command adds. Release 1.3 keeps 1.2's slice,
-and its engine draws 248.83 mW (C12).
+analysis (18 mW), which the command adds.
 
-| Figure | Release 1.1 (C8) | Release 1.2 (C10) | Change |
-|---|---|---|---|
-| Slice, sign-off `power_mw` | 43.29 mW | 27.42 mW | -15.87 mW |
-| Slice, the six macros' dynamic power | 16.15 mW | 0.19 mW | -15.96 mW |
-| Slice, clock network | 2.31 mW | 2.45 mW | +0.14 mW |
-| Slice, other flops, logic, leakage | 6.82 mW | 6.77 mW | -0.05 mW |
-| Engine, sign-off `power_mw` | 376.1 mW | 248.96 mW | -127.1 mW |
+| Figure | Value | Run |
+|---|---|---|
+| Slice, sign-off `power_mw` | 27.42 mW | C12 |
+| Slice, the six macros' dynamic power | 0.19 mW | G2 (the same GDS as C12) |
+| Slice, clock network | 2.45 mW | G2 |
+| Slice, other flops, logic, leakage | 6.77 mW | G2 |
+| Engine, sign-off `power_mw` | 248.83 mW | C12 |
 
-The slice's groups come from the sign-off power runs of G0 (1.1's slice
-rebuilt, same GDS as C8) and G2 (the same GDS as C10), split by
-`scripts/power_groups.py`; the enable duty, the paths before and after and
-what failed on the way are in `runs/power_recovery.rst`.
+The slice's groups come from the sign-off power run of G2, split by
+`scripts/power_groups.py`; the enable duty and the paths are in
+`runs/power_recovery.rst`.
 
 ## Targets and results
 
@@ -95,10 +84,10 @@ Figures that rest on the memories' typical-only timing views are estimates.
 | core_clk setup and hold, top on the slice's views | slack >= 0 | setup +55.8 ps (SS), hold +12.2 ps (FF), +38.8 ps (SS) | C12 top sign-off slack |
 | Flat timing across the hierarchy | setup and hold >= 0 | func SS +17.1 / +31.9; func FF +186.5 / +10.5; shift SS +505.3 / +31.9; shift FF +771.7 / +10.5 ps | C12, own flat timing |
 | Small-message latency, ingress to AXI | at most 13 cycles | 11 edges from the edge that takes the beat, on RTL and on the final netlists of both levels | C12 bench and gatesim `latency` |
-| Sustained write throughput | at least 900 W beats per 1,000 cycles | 940, on RTL and on the final netlists of both levels; every `workload` cycle count equal to 1.1's (25,544) | C12 bench and gatesim `workload` |
+| Sustained write throughput | at least 900 W beats per 1,000 cycles | 940, on RTL and on the final netlists of both levels (the `workload` run takes 25,544 cycles) | C12 bench and gatesim `workload` |
 | Port register skew | at most 50 ps | slice 9.9 ps, top 13.7 ps (core_clk, worst corner) | C12 sign-off clocks |
 | SLVT share | at most 32% of cells | slice 1.6% of 54,392, top 4.5% of 59,028 | C12, own threshold check |
-| Outline | slice at most 21,330 um2, top at most 225,900 um2 | slice 21,310 um2 (250.56 x 85.05 um), top 225,694 um2 (562.14 x 401.49 um), as 1.1 | C12 sign-off goals |
+| Outline | slice at most 21,330 um2, top at most 225,900 um2 | slice 21,310 um2 (250.56 x 85.05 um), top 225,694 um2 (562.14 x 401.49 um) | C12 sign-off goals |
 | Starting utilization, slice | 52% | 52.7% (cells 7,498 um2 and memories 3,531 um2 in 20,949 um2 of core, after scan) | C12, own floorplan check |
 | Static IR drop, slice share | at most 1% | VDD 0.47% (3.3 mV), VSS 0.39% (2.7 mV) | C12 slice sign-off ir |
 | Static IR drop, whole engine flat | at most 3% at a cell; top's grid at the slice contacts at most 2% | VDD 1.48% and 1.05%, VSS 1.28% and 0.99% | C12, own flat drop |
@@ -112,79 +101,73 @@ Figures that rest on the memories' typical-only timing views are estimates.
 | Scan chains | every flop, one clock domain a chain | slice 4 chains, 13,172 flops; top 37 chains, 116,768 flops with the slices' | C12, own scan shift simulation |
 | Coverage | 90% of lines and branches | top: lines 99.59%, branches 98.87%; slice: 100%, 99.03% | C12 sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | top 30 of 30, 20 of 20; slice 29 of 30, 20 of 20 | C12 sign-off mutants |
-| CI time | 20 minutes | 14 min 52 s for `.ci/run` on a clean clone on an idle machine (release 1.2: 11 min 42 s; the top's mutants take longer with the new `core_reset` cases) | CI `9ddcfcc` (`runs/ci_time.rst`) |
+| CI time | 20 minutes | 14 min 52 s for `.ci/run` on a clean clone on an idle machine | CI `9ddcfcc` (`runs/ci_time.rst`) |
 
 ## Closed
 
-- Release 1.3: a register access met by a core reset either ends with
-  `reg_error` and changes nothing, or runs normally; it never does both,
-  and a clean acknowledge carries the access's own read data. The bench
-  run `core_reset` meets a write of `ENABLE_LO` with resets of 4, 6 and 8
+- A register access that a core reset meets either ends with `reg_error`
+  and changes nothing, or runs normally; it never does both, and a clean
+  acknowledge carries the access's own read data. The bench run
+  `core_reset` meets a write of `ENABLE_LO` with resets of 4, 6 and 8
   cycles at each core cycle from 0 to 8 cycles after `reg_req`, and a read
-  of `ID` from 12 to 32; it failed on release 1.2's register port and
-  passes on 1.3's (`runs/register_port.rst`). The interface specification
-  (Resets) states the outcome and the window of two `cfg_clk` cycles after
-  the assertion in which a request may meet either rule.
-- The interface specification states the engine's behaviour where it was
-  false or open: the idle W cycle after a one-beat scatter burst at a 4 KB
-  boundary, when `pkt_ready` falls at a reset and at a framing close, when
-  the enable and the split point are sampled, data writes in message
-  order, `PRODUCER`, which counters saturate and which wrap, byte counts
-  under write errors, the descriptor posting window, the share check's
-  delay, base writes in flight, the latency edges, `reg_rdata` of a write
-  and the write-response latency that the throughput figure assumes.
-- The top is laid out anew from RTL with the slice of release 1.2, and
-  every check of both levels passes but the top's two `ir` rows (C12). The
-  slice's GDS, LEF and views are 1.2's.
-- Release 1.2: each memory's clock is gated by its chip enable, one
-  `ICGx1` and one `BUFx6f` a macro; the enable is the chip enable itself,
-  so the gate is open in exactly the cycles in which `ce_in` is high, and
-  the gate is open in scan shift. The slice draws 27.42 mW against the goal
-  of 30.0 and 1.1's 43.29, and the engine 248.83 mW against the goal of 270
-  and 1.1's 376.1 (C12).
+  of `ID` from 12 to 32 (`runs/register_port.rst`). The interface
+  specification (Resets) states the outcome and the window of two
+  `cfg_clk` cycles after the assertion in which a request may meet either
+  rule.
+- The interface specification states the engine's behaviour at the
+  ports: the idle W cycle after a one-beat scatter burst at a 4 KB
+  boundary, the low cycles of `pkt_ready` at a reset and at a framing
+  close, when the enable and the split point are sampled, data writes in
+  message order, `PRODUCER`, which counters saturate and which wrap, byte
+  counts under write errors, the descriptor posting window, the share
+  check's delay, base writes in flight, the latency edges, `reg_rdata` of a
+  write and the write-response latency that the throughput figure assumes.
+- Every check of both levels passes but the top's two `ir` rows (C12).
+- Each memory's clock is gated by its chip enable, one `ICGx1` and one
+  `BUFx6f` a macro; the gate's enable is the chip enable itself, so the
+  gate is open in exactly the cycles in which `ce_in` is high, and it is
+  open in scan shift. The slice draws 27.42 mW against the goal of 30.0,
+  and the engine 248.83 mW against the goal of 270 (C12).
 - The layout scripts find the gates by query and place them in the macros'
   pin channels; the clock tree step taps each gate from the tree and then
   at the level that brings the macro pin nearest the registers' mean
   arrival. The macro pins stay within 10 ps at SS and 15 ps at FF of every
   register that takes their read data, the gate's enable keeps at least
   +76.7 ps at SS, and hold at the macro inputs at FF is at least +36.8 ps
-  (1.1: +36.2 ps) (`runs/power_recovery.rst`; C12's record of the
-  memories' paths gives the same figures).
-- Release 1.1 is in the source (RTL and model), `rxe_top`'s allow list
-  drops `axi_awcache` and `axi_awprot`, and the ECO's stage and patches
-  stand in `eco/` outside the build (they run at `7032371`); `runs/eco.rst`
-  stays as the record of 1.1. The design review's findings P1 to P3 on the
-  plan of 1.2 are fixed (`doc/design_review.rst`).
-- Every cycle count of the `workload` run equals 1.1's (25,544 cycles,
-  latency 11, 940 W beats per 1,000 cycles) on RTL and on both final
-  netlists (C12 `bench` and `gatesim`).
-- CI judges `rxe_slice` and `rxe_top` as for release 1.0 (CI time in the
-  table above and in `runs/ci_time.rst`).
-- Release 1.0's and 1.1's closed items stand (`runs/closure.rst`,
+  (`runs/power_recovery.rst`; C12's record of the memories' paths).
+- `WRITE_ATTRIBUTES` and the AW attributes it drives are in the source
+  RTL and the model, and `rxe_top`'s allow list leaves out `axi_awcache` and
+  `axi_awprot`. The design review's findings P1 to P3 on the plan of
+  release 1.2 are closed (`doc/design_review.rst`).
+- The `workload` run takes 25,544 cycles, with a latency of 11 and 940 W
+  beats per 1,000 cycles, on RTL and on both final netlists (C12 `bench`
+  and `gatesim`).
+- CI holds every landing to the sign-off command's lock, design, bench,
+  coverage and mutants checks of `rxe_slice` and `rxe_top` (CI time in
+  the table above and in `runs/ci_time.rst`).
+- The closed items of releases 1.0 and 1.1 stand (`runs/closure.rst`,
   `runs/eco.rst`).
 
 ## Open items
 
-- The top is not signed off: its two `ir` rows stand open (C12), so its
-  release run fails on them (C13). The slice is signed off, and its release
-  run passes (C13).
-- Top IR drop in the sign-off command: only the node at which the command
-  feeds each slice's whole power exceeds the top's 2% (VDD 2.80% at
-  `u_slice_7`, VSS 2.015% at `u_slice_0`, C12, as in C10). Gating the
-  memories' clocks brought the slice from 43.3 to 27.4 mW and the node from
-  4.43% and 3.17% down, but not under 2%. The flat analysis stands in for
-  it and passes with room (1.48% and 1.05% VDD, 1.28% and 0.99% VSS).
+- The top is not signed off. In the sign-off command's `ir` check, only
+  the node at which the command feeds each slice's whole power exceeds the
+  top's 2% (VDD 2.80% at `u_slice_7`, VSS 2.015% at `u_slice_0`, C12), so
+  the top's release run fails on these two rows (C13); they stand in
+  `signoff/pending` as limits of the command. The own flat analysis stands
+  in for them and passes with room (1.48% and 1.05% VDD, 1.28% and 0.99%
+  VSS). The slice is signed off, and its release run passes (C13).
 - A top run of the sign-off command that finds no run of the slice in the
   slice's default folder counts the slices at no power, with only a note,
   and its `ir` then passes (0.80% in a try of C9). `make signoff` runs the
   slice first into that folder; a top run by hand needs the same order.
 - No bench run can see a memory clock gate that is held open: the macro
-  then works as in 1.1. The `mutants` check drew two mutants in the new
-  logic and both were caught (the gate's enable stuck at 0, its output
-  inverted), but a gate stuck open is a change that only power shows. One
-  such gate adds about 2.7 mW, which would put the slice at about 30.1 mW,
-  over its goal of 30.0 by a little; this was reasoned from the figures,
-  not run.
+  then works as if ungated. The `mutants` check drew two mutants in the
+  gating logic and both were caught (the gate's enable stuck at 0, its
+  output inverted), but a gate stuck open is a change that only power
+  shows. One such gate adds about 2.7 mW, which would put the slice at
+  about 30.1 mW, over its goal of 30.0 by a little; this was reasoned from
+  the figures, not run.
 - The tree step chooses each gate's tap from arrivals averaged over the two
   corners that it loads (SS late and FF early). The result was measured at
   each corner alone (within 10 ps at SS and 15 ps at FF of the read
@@ -195,35 +178,40 @@ Figures that rest on the memories' typical-only timing views are estimates.
   the input slacks (setup and hold), not as a skew figure.
 - Hold at the top is +12.2 ps at FF (C12), on a path from the port
   `reg_wdata[0]` into the register port's input register.
-- The top's tree in C12 reaches its own registers at 605.8 ps at SS, 40 ps
-  later than in C10, so the slices' registers lie 34.6 to 49.3 ps before
-  the top's mean (own clock check); `u_slice_5` clears the 50 ps bar by
-  only 0.7 ps. Flat timing across the hierarchy passes (+17.1 ps setup,
-  +10.5 ps hold), but the next top layout may cross the bar.
+- The top's tree reaches its own registers at 605.8 ps at SS (C12), so the
+  slices' registers lie 34.6 to 49.3 ps before the top's mean (own clock
+  check); `u_slice_5` clears the 50 ps bar by only 0.7 ps. Flat timing
+  across the hierarchy passes (+17.1 ps setup, +10.5 ps hold), but another
+  top layout may cross the bar.
 - The register port's cases at a core reset run at one offset between the
   bench's clocks (1.37 ns), so the reset's 1 ns steps meet five phases of
   `cfg_clk`, not every phase, and the simulator resolves every
   synchronizer sample one way. The window of two `cfg_clk` cycles is
   derived from the synchronizer stages (plan, Register port); a probe at
-  the bench's phase agrees with it. No sign-off mutant fell on the new
+  the bench's phase agrees with it. No sign-off mutant fell on the port's
   block counter, so no run shows which shorter count would still pass.
 - The port's read data and error registers have no reset, so that an
   acknowledge in flight at a core reset keeps its data. Software cannot
   read them, and we take the interface specification's rule that every
   core-domain register returns to its reset value (Resets) to mean the
   registers of the register map.
-- The testbench's fetcher still counts a scatter entry as checked 24
-  cycles after it is taken, a delay that the interface specification no
-  longer promises (the engine keeps no fixed bound). The integration notes'
-  step that waits for `STARTED` to equal `PRODUCER` before moving a ring
-  may not mean that the queue is quiet: a first beat that has left the
-  dispatcher can still wait in the slice's input buffer. Both were found
-  by reading, not by a run.
+- The testbench's fetcher counts a scatter entry as checked 24 cycles
+  after it is taken, a delay that the interface specification does not
+  promise (the engine keeps no fixed bound). The integration notes' step
+  that waits for `STARTED` to equal `PRODUCER` before moving a ring may not
+  mean that the queue is quiet: a first beat that has left the dispatcher
+  can still wait in the slice's input buffer. Both were found by reading,
+  not by a run.
+- No bench run checks the edge of `pkt_ready`'s low cycle at a framing
+  close: the `framing` run counts the low cycles (one for each close by a
+  first beat), not their edges. The edge stated in the interface
+  specification (Packet ingress) was checked by a probe of the dispatcher
+  alone outside the tree, not by a run of the whole engine.
 - The flat analysis takes the bumps as ideal points and the memories as
   loads spread over their supply pins.
 - The cell counts exceed the plan's estimates. The plan (Levels) gives the
-  measured sizes by unit. The gated slice synthesizes to 480 cells more
-  than 1.1's (39,793 against 39,313), six of them the gates.
+  measured sizes by unit; the slice synthesizes to 39,793 cells, six of
+  them the memories' clock gates.
 - The realigner's `a_complete` survivor of the slice's mutants changes only
   lanes whose strobe is low, which the specification leaves undefined, so
   no bench check can fairly see it.
@@ -239,7 +227,7 @@ Figures that rest on the memories' typical-only timing views are estimates.
 - `signoff run` in a clean clone placed where the locked limits cannot be
   found has none to compare (its `lock` check is then not applicable). C12
   ran in a clone beside this checkout, where its `lock` check passed.
-- Weaknesses of release 1.1's bench: no run cuts a
+- Weaknesses of the bench's cases of `WRITE_ATTRIBUTES`: no run cuts a
   register write of `WRITE_ATTRIBUTES` by a reset; the in-flight case of
   the rule is reached only while the `stalls` run holds W ready high for
   about 250 cycles; the rule's edges rely on the bench's `cfg_clk` edges
