@@ -178,8 +178,10 @@ later change to the architecture is reviewed the same way and added here.
      - medium
      - A core reset sets a block flag on the core side for 16 cycles and
        then until the request is seen low. Synchronized into ``cfg_clk``,
-       it ends an unacknowledged access with ``reg_error``, and the core side
-       runs no request raised before the ``cfg_clk`` side saw it. The read
+       it ends an access that the ``cfg_clk`` side has started and not yet
+       acknowledged with ``reg_error``, and the core side runs no request
+       raised before the ``cfg_clk`` side saw it. A request not yet started
+       waits for the flag to clear, across any further core reset. The read
        data and error have no reset.
      - Bench runs ``core_reset`` and ``cfg_reset``.
    * - M1

@@ -437,14 +437,21 @@ run during it.
   No port takes a transfer during that time.
 * A message cut by the reset is not resumed. Beats of it that arrive after the
   reset are stray.
-* A register access not yet acknowledged when the reset is asserted ends with
-  ``reg_error`` high and changes nothing. The exception is an access that the
-  core side had already finished: it may instead be acknowledged normally with
-  its read data, and a write it made is undone by the reset either way. A
-  request raised while the core is in reset, or in the 16 core cycles after
-  it, waits until those cycles have passed and then runs. A request raised in the two ``cfg_clk`` cycles
-  after the assertion may meet either rule, by the phase of the clocks, and
-  never both. No access is acknowledged twice.
+* A register request raised while the core is in reset, or in the 16 core
+  cycles after it, waits until those cycles have passed and then runs. A
+  further core reset asserted while it waits, up to 16 core cycles after the
+  release of the reset that it waits for, makes it wait for the 16 cycles
+  after the new reset as well. One asserted in the next four core cycles
+  either makes it wait so or ends it with ``reg_error`` high and no change,
+  by the phase of the clocks.
+* Any other register access not yet acknowledged when the reset is asserted
+  ends with ``reg_error`` high and changes nothing. The exception is an
+  access that the core side had already finished: it may instead be
+  acknowledged normally with its read data, and a write it made is undone by
+  the reset either way. A request raised in the two ``cfg_clk`` cycles after
+  the assertion may meet either this rule or the one above, by the phase of
+  the clocks. Every access ends once, either with ``reg_error`` and no
+  change or acknowledged normally, and none is acknowledged twice.
 
 ``cfg_rst_n`` alone:
 

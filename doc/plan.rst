@@ -401,8 +401,25 @@ flag is set at the third core edge after ``core_rst_n`` falls. A request
 raised more than two ``cfg_clk`` cycles after the assertion therefore always
 waits for the reset to end, one raised before it always ends with
 ``reg_error`` (unless the core side had already finished it), and one raised
-in between meets one rule or the other by the phase of the clocks. The
-bench run ``core_reset`` asserts resets of 4, 6 and 8 cycles at each core
+in between meets one rule or the other by the phase of the clocks.
+
+A request that waits for the flag to clear has not been started by the
+``cfg_clk`` side, so a second core reset meets it as it meets a request
+raised during that reset. The flag clears at the 19th core edge after the
+first release, and the second reset sets it again at the third edge after
+its own assertion. Asserted up to 16 core cycles after the first release,
+the second reset therefore keeps the flag set without a gap, and the
+request waits for the 16 cycles after the second reset. Asserted 17 to 20
+cycles after, it leaves a gap of one to four core cycles, which the
+``cfg_clk`` side sees or misses by the phase of the clocks. If it sees the
+gap, it starts the access and then sees the flag again, so it ends the
+access with ``reg_error``, and the core side, blocked again by the time
+the request arrives, never runs it. A gap of five core cycles or more
+always holds a ``cfg_clk`` edge, so from 21 cycles on the ``cfg_clk`` side
+always starts the access, and the second reset meets it as an access in
+progress.
+
+The bench run ``core_reset`` asserts resets of 4, 6 and 8 cycles at each core
 cycle from 0 to 8 cycles after ``reg_req`` rises during a write of
 ``ENABLE_LO``, and from 12 to 32 cycles during a read of ``ID``.
 
