@@ -682,3 +682,9 @@ Open items
        which counts the low cycles but not their edges.
      -
      -
+   * - A register request that waits out a core reset's 16 cycles and meets
+       a second core reset (interface specification, Resets) is checked by
+       a simulation of the register port with the top registers alone, not
+       by a bench run of the whole engine.
+     -
+     -

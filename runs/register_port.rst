@@ -176,3 +176,7 @@ What was not checked
   synchronizer stages, and the probe agrees with it at its phase.
 * No mutant of the sign-off runs fell on the block counter, so no run shows
   which shorter count the bench would still pass.
+* No bench case meets a request that waits out a core reset's 16 cycles
+  with a second core reset. The interface specification (Resets) states
+  the outcome, derived in the plan (Register port) from the block flag's
+  edges.

@@ -111,9 +111,12 @@ Figures that rest on the memories' typical-only timing views are estimates.
   `core_reset` meets a write of `ENABLE_LO` with resets of 4, 6 and 8
   cycles at each core cycle from 0 to 8 cycles after `reg_req`, and a read
   of `ID` from 12 to 32 (`runs/register_port.rst`). The interface
-  specification (Resets) states the outcome and the window of two
-  `cfg_clk` cycles after the assertion in which a request may meet either
-  rule.
+  specification (Resets) states the outcome, the window of two `cfg_clk`
+  cycles after the assertion in which a request may meet either rule, and
+  that a request waiting out a core reset's 16 cycles also waits out a
+  further core reset asserted in them. A further reset asserted 17 to 20
+  core cycles after the earlier release may instead end it with
+  `reg_error`.
 - The interface specification states the engine's behaviour at the
   ports: the idle W cycle after a one-beat scatter burst at a 4 KB
   boundary, the low cycles of `pkt_ready` at a reset and at a framing
@@ -207,6 +210,12 @@ Figures that rest on the memories' typical-only timing views are estimates.
   first beat), not their edges. The edge stated in the interface
   specification (Packet ingress) was checked by a probe of the dispatcher
   alone outside the tree, not by a run of the whole engine.
+- No bench run meets a register request that waits out a core reset's 16
+  cycles with a second core reset. The rule stated for it in the
+  interface specification (Resets) was derived from the port's RTL (plan,
+  Register port) and checked by a probe outside the tree that ran the
+  register port with the top registers and both reset synchronizers
+  alone, not by a run of the whole engine.
 - The flat analysis takes the bumps as ideal points and the memories as
   loads spread over their supply pins.
 - The cell counts exceed the plan's estimates. The plan (Levels) gives the
