@@ -577,6 +577,26 @@ detailed router's count. Area is the placed design area with the memories
      - 0
      - 179,257
      - Register port at a core reset
+   * - C14 slice
+     - rebuild of 1.3 for a further try of the ir rows, clean checkout of commit 89caccd (build inputs of beafdb0), signoff 1.6d, no record written
+     - sign-off, SIGNOFF PASS, record 17 of 17 equal; GDS and LEF equal to C12's; 27.41 mW
+     - +26.6 (SS)
+     - 0
+     - +30.5 (SS), +10.1 (FF)
+     - 1,184
+     - 0
+     - 12,299
+     - Register port at a core reset
+   * - C14 top
+     - as C14 slice
+     - sign-off, SIGNOFF OPEN (ir pending, VDD 2.80%, VSS 2.015%), record 18 of 18 equal; 248.8 mW
+     - +55.8 (SS)
+     - 0
+     - +38.8 (SS), +12.2 (FF)
+     - 118
+     - 0
+     - 179,257
+     - Register port at a core reset
 
 The first synthesis of the slice, which set the slice's outline, is in
 "Slice outline from the first synthesis", and the early sign-off runs of the

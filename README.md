@@ -157,9 +157,11 @@ Figures that rest on the memories' typical-only timing views are estimates.
   the node at which the command feeds each slice's whole power exceeds the
   top's 2% (VDD 2.80% at `u_slice_7`, VSS 2.015% at `u_slice_0`, C12), so
   the top's release run fails on these two rows (C13); they stand in
-  `signoff/pending` as limits of the command. The own flat analysis stands
-  in for them and passes with room (1.48% and 1.05% VDD, 1.28% and 0.99%
-  VSS). The slice is signed off, and its release run passes (C13).
+  `signoff/pending` as limits of the command. A rebuild of the release
+  from a clean checkout with the same version of the command (1.6d, C14)
+  gave the same figures, the same slice GDS and LEF, and equal figures to
+  the record at both levels. The own flat analysis stands in for them and
+  passes with room (1.48% and 1.05% VDD, 1.28% and 0.99% VSS). The slice is signed off, and its release run passes (C13).
 - A top run of the sign-off command that finds no run of the slice in the
   slice's default folder counts the slices at no power, with only a note,
   and its `ir` then passes (0.80% in a try of C9). `make signoff` runs the
